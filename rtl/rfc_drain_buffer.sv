@@ -21,7 +21,7 @@ module rfc_drain_buffer
   output logic [3:0]           word_count
 );
 
-  localparam int DEPTH = DRAIN_CREDITS;
+  localparam int DEPTH = DRAIN_BUFFER_WORDS;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int ENTRY_BITS = WORD_BITS + 2 + 10 + 9 + 1;
 

@@ -27,7 +27,8 @@ package rfc_pkg;
   // CREDITS AND BUFFERS
   localparam int FILL_CREDITS = 4;
   localparam int WB_CREDITS = 24;
-  localparam int DRAIN_CREDITS = 8;
+  localparam int DRAIN_CREDITS = 4;
+  localparam int DRAIN_BUFFER_WORDS = 8;
   localparam int SCAN_CHAINS = 5;
 
   // LEVEL FUNCTION

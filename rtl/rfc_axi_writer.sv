@@ -1,0 +1,245 @@
+// AXI write channels for drain beats, write responses and the drain status.
+module rfc_axi_writer
+  import rfc_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          beat_taking,     // the merge loads its beat register this cycle
+  input  logic          beat_valid,
+  input  logic [255:0]  beat_data,
+  input  logic [3:0]    beat_blocks,
+  input  logic [9:0]    beat_row,
+  input  logic [7:0]    beat_column,
+  input  logic          beat_frame,
+  output logic          beat_space,
+  input  logic [15:0]   row_pitch,
+  input  logic [30:0]   drain_base0,
+  input  logic [30:0]   drain_base1,
+  input  logic [2:0]    accept_frame0,
+  input  logic [2:0]    accept_frame1,
+  output logic          axi_awvalid,
+  input  logic          axi_awready,
+  output logic [39:0]   axi_awaddr,
+  output logic          axi_wvalid,
+  input  logic          axi_wready,
+  output logic [255:0]  axi_wdata,
+  output logic [31:0]   axi_wstrb,
+  input  logic          axi_bvalid,
+  output logic          axi_bready,
+  input  logic [1:0]    axi_bresp,
+  output logic          write_error,
+  output logic [1:0]    last_bresp,
+  output logic [11:0]   inflight_frame0,
+  output logic [11:0]   inflight_frame1
+);
+
+  localparam int DATA_DEPTH = 5;
+  localparam int ADDRESS_DEPTH = 5;
+  localparam int OUTSTANDING = 32;
+
+  logic [2:0] data_count;
+  logic [2:0] address_count;
+  logic [5:0] response_count;
+  logic [287:0] data_head;
+  logic [34:0] address_head;
+  logic response_valid;
+  logic response_frame;
+  logic [3:0] response_head;
+
+  logic digit_valid;
+  logic product_valid;
+  logic [17:0] pitch_triple;
+  logic [17:0] multiple [5];            // pitch times each two-bit row digit
+  logic [17:0] digit_multiple [5];
+  logic [30:0] digit_base;              // base + column div 16
+  logic [3:0] digit_column_low;
+  logic [19:0] product_low;             // row[3:0] * pitch
+  logic [19:0] product_middle;          // row[7:4] * pitch
+  logic [17:0] product_high;            // row[9:8] * pitch
+  logic [30:0] product_base;
+  logic [3:0] product_column_low;
+  logic [30:0] address_sum;
+
+  logic response_seen;
+  logic [1:0] response_code;
+  logic response_pop;
+  logic [2:0] retire_frame0;
+  logic [2:0] retire_frame1;
+  logic [3:0] change_frame0;             // signed
+  logic [3:0] change_frame1;
+  logic [3:0] data_after;
+  logic [3:0] address_after;
+  logic [6:0] response_after;
+  logic space_if_taking;
+  logic space_if_idle;
+  logic [2:0] head_blocks;
+
+  // SPACE
+  // Counts include the beat in the merge register and those in the address
+  // pipeline, because none of them can wait. The flag is registered from the counts
+  // of the next cycle, and the merge decision of this cycle selects late.
+  assign data_after = {1'b0, data_count} + 4'(beat_valid) - 4'(axi_wvalid && axi_wready);
+  assign address_after = {1'b0, address_count} + 4'(product_valid) + 4'(digit_valid) + 4'(beat_valid)
+                         - 4'(axi_awvalid && axi_awready);
+  assign response_after = {1'b0, response_count} + 7'(beat_valid) - 7'(response_pop);
+  assign space_if_idle = (data_after < 4'(DATA_DEPTH))
+                         && (address_after < 4'(ADDRESS_DEPTH))
+                         && (response_after < 7'(OUTSTANDING));
+  assign space_if_taking = (data_after + 4'd1 < 4'(DATA_DEPTH))
+                           && (address_after + 4'd1 < 4'(ADDRESS_DEPTH))
+                           && (response_after + 7'd1 < 7'(OUTSTANDING));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_space <= 1'b0;
+    end else begin
+      beat_space <= beat_taking ? space_if_taking : space_if_idle;
+    end
+  end
+
+  // WRITE DATA QUEUE
+  rfc_queue #(
+    .WIDTH (288),
+    .DEPTH (DATA_DEPTH)
+  ) u_data (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (beat_valid),
+    .push_data  ({{8{beat_blocks[3]}}, {8{beat_blocks[2]}}, {8{beat_blocks[1]}}, {8{beat_blocks[0]}}, beat_data}),
+    .pop        (axi_wvalid && axi_wready),
+    .head_valid (axi_wvalid),
+    .head_data  (data_head),
+    .count      (data_count)
+  );
+
+  assign axi_wdata = data_head[255:0];
+  assign axi_wstrb = data_head[287:256];
+
+  // ADDRESS PIPELINE
+  // Address in 512-byte units: base + row * pitch + column div 16. The row is
+  // taken in two-bit digits, each selecting 0, 1, 2 or 3 times the pitch. The
+  // second stage adds the digits in pairs and the third adds up the address.
+  // The low four column bits give address bits [8:5].
+  always_ff @(posedge clk) begin
+    pitch_triple <= {2'd0, row_pitch} + {1'b0, row_pitch, 1'b0};
+  end
+
+  always_comb begin
+    for (int digit = 0; digit < 5; digit++) begin
+      case (beat_row[2*digit +: 2])
+        2'd0: multiple[digit] = '0;
+        2'd1: multiple[digit] = {2'd0, row_pitch};
+        2'd2: multiple[digit] = {1'b0, row_pitch, 1'b0};
+        default: multiple[digit] = pitch_triple;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      digit_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      digit_valid <= beat_valid;
+      product_valid <= digit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      digit_multiple <= multiple;
+      digit_base <= (beat_frame ? drain_base1 : drain_base0) + {27'd0, beat_column[7:4]};
+      digit_column_low <= beat_column[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (digit_valid) begin
+      product_low <= {2'd0, digit_multiple[0]} + {digit_multiple[1], 2'd0};
+      product_middle <= {2'd0, digit_multiple[2]} + {digit_multiple[3], 2'd0};
+      product_high <= digit_multiple[4];
+      product_base <= digit_base;
+      product_column_low <= digit_column_low;
+    end
+  end
+
+  assign address_sum = product_base + {11'd0, product_low} + {7'd0, product_middle, 4'd0} + {5'd0, product_high, 8'd0};
+
+  rfc_queue #(
+    .WIDTH (35),
+    .DEPTH (ADDRESS_DEPTH)
+  ) u_address (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (product_valid),
+    .push_data  ({address_sum, product_column_low}),
+    .pop        (axi_awvalid && axi_awready),
+    .head_valid (axi_awvalid),
+    .head_data  (address_head),
+    .count      (address_count)
+  );
+
+  assign axi_awaddr = {address_head[34:4], address_head[3:0], 5'd0};
+
+  // RESPONSES
+  // One entry per beat holds its frame and block count until its response.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+      response_seen <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      response_seen <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_code <= axi_bresp;
+  end
+
+  assign head_blocks = 3'(response_head[0]) + 3'(response_head[1]) + 3'(response_head[2]) + 3'(response_head[3]);
+
+  rfc_queue #(
+    .WIDTH (5),
+    .DEPTH (OUTSTANDING)
+  ) u_response (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (beat_valid),
+    .push_data  ({beat_frame, beat_blocks}),
+    .pop        (response_pop),
+    .head_valid (response_valid),
+    .head_data  ({response_frame, response_head}),
+    .count      (response_count)
+  );
+
+  assign response_pop = response_seen && response_valid;
+  assign write_error = response_seen && (response_code != 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bresp <= 2'b00;
+    end else if (response_seen) begin
+      last_bresp <= response_code;
+    end
+  end
+
+  // BLOCKS IN FLIGHT
+  assign retire_frame0 = (response_pop && !response_frame) ? head_blocks : 3'd0;
+  assign retire_frame1 = (response_pop && response_frame) ? head_blocks : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      change_frame0 <= '0;
+      change_frame1 <= '0;
+      inflight_frame0 <= '0;
+      inflight_frame1 <= '0;
+    end else begin
+      change_frame0 <= {1'b0, accept_frame0} - {1'b0, retire_frame0};
+      change_frame1 <= {1'b0, accept_frame1} - {1'b0, retire_frame1};
+      inflight_frame0 <= inflight_frame0 + {{8{change_frame0[3]}}, change_frame0};
+      inflight_frame1 <= inflight_frame1 + {{8{change_frame1[3]}}, change_frame1};
+    end
+  end
+
+endmodule
