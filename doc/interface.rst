@@ -261,7 +261,7 @@ Port                    Dir  Width  Description
 ======================  ===  =====  ===========================================
 
 * The top starts with 4 fill credits and 24 writeback credits for each bank, and
-  the bank starts with 8 drain credits. All reset with ``rst_n``.
+  the bank starts with 4 drain credits. All reset with ``rst_n``.
 * The top sends only good fetches, so ``fetch_in_slot`` above 16 and
   ``fetch_in_column`` above 59 never occur. The same holds for fill.
 * The time from ``wb_in_valid`` to ``drain_out_valid`` is not fixed, because it
@@ -347,7 +347,8 @@ resource. Where the order is free, a testbench must accept every order.
      - An AR already presented stays valid until accepted. Every beat still due
        is accepted and dropped, and row 0 is loaded after them.
    * - A frame start and an advance in one command write
-     - The frame start is done and the advance is dropped.
+     - The frame start is done first. The advance stays pending and takes effect
+       once the new band is loaded.
    * - A second advance while one is pending
      - No further effect. The pending advance takes effect once.
    * - A core reset with AXI transactions open

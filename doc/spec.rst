@@ -303,8 +303,8 @@ first cycle in which it is pending and
 ``loaded_rows >= min(band_top + 17, frame_rows)``. Then ``band_top`` becomes
 ``band_top + 1`` (modulo 1024) and the pending flag clears. A second advance
 command while one is pending has no further effect, and a frame start clears a
-pending advance. With both command bits in one write the frame start is done and
-the advance is dropped.
+pending advance. With both command bits in one write the frame start is done
+first, and the advance stays pending until the new band is loaded.
 
 After an advance the retired row's slot becomes the strip of row
 ``band_top + 16``, and the fill engine issues no AR for 12 cycles. A fetch of
@@ -372,9 +372,12 @@ takes a half word. Each of its 24 entries holds frame, row, word column, half
   first is free, but none is passed over for ever.
 
 The drain buffer is an 8-word FIFO. It sends a word on ``drain_out_*`` when the
-bank holds a drain credit. The bank starts with 8 drain credits, one for each
+bank holds a drain credit. The bank starts with 4 drain credits, one for each
 word of its receive FIFO in the top, and the top returns one (``drain_credit``)
-for each word leaving that FIFO. ``FLUSH_TIMEOUT`` reaches the banks through
+for each word leaving that FIFO. The drain credit loop is 7 cycles (bank output
+register, band register, receive FIFO, credit register, band register, bank
+input register, credit count), and a bank drains at most half a word a cycle,
+so 4 credits keep every bank streaming. ``FLUSH_TIMEOUT`` reaches the banks through
 band registers, so a change takes effect a few cycles after the register write.
 
 Drain merge
