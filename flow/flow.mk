@@ -1,0 +1,95 @@
+# LAYOUT FLOW
+# Every stage saves its database and DEF under build/LEVEL/. A stage depends on a fingerprint
+# of its inputs' content, which is rewritten only when that content changes, so an edit that
+# leaves a stage's inputs as they were does not run it again.
+
+BUILD_DIR ?= build
+BANK_DIR := $(BUILD_DIR)/rfc_bank
+TOP_DIR := $(BUILD_DIR)/nordend_rfc
+RTL_FILES := rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LAYOUT_COMMON := flow/libraries.tcl flow/scan.tcl
+
+# $(call fingerprint,SETTINGS) as a recipe: the inputs' checksums and the stage's settings
+define fingerprint
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE flow rfc_bank-synth rfc_bank-floorplan rfc_bank-place rfc_bank-views \
+	nordend_rfc-synth nordend_rfc-floorplan nordend_rfc-place floorplan-check
+FORCE:
+.PRECIOUS: $(BANK_DIR)/views_%.fingerprint
+
+flow: nordend_rfc-place rfc_bank-views floorplan-check
+
+# PARTITION
+rfc_bank-synth: $(BANK_DIR)/synth/rfc_bank.v
+rfc_bank-floorplan: $(BANK_DIR)/floorplan.odb
+rfc_bank-place: $(BANK_DIR)/place.odb
+rfc_bank-views: $(BANK_DIR)/rfc_bank_SS.lib $(BANK_DIR)/rfc_bank_TT.lib $(BANK_DIR)/rfc_bank_FF.lib
+
+$(BANK_DIR)/synth.fingerprint: $(RTL_FILES) constraints/rfc_bank.func.sdc tools/synth.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(BANK_DIR)/synth/rfc_bank.v: $(BANK_DIR)/synth.fingerprint
+	$(call synthesize,rfc_bank,$(BANK_DIR)/synth,constraints/rfc_bank.func.sdc,,,)
+
+$(BANK_DIR)/floorplan.fingerprint: $(BANK_DIR)/synth/rfc_bank.v constraints/rfc_bank.func.sdc \
+		flow/rfc_bank.floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(BANK_DIR)/floorplan.odb: $(BANK_DIR)/floorplan.fingerprint
+	$(call layout,flow/rfc_bank.floorplan.tcl,$(BANK_DIR),floorplan,NETLIST=$(BANK_DIR)/synth/rfc_bank.v)
+
+$(BANK_DIR)/place.fingerprint: $(BANK_DIR)/floorplan.odb constraints/rfc_bank.func.sdc \
+		flow/rfc_bank.place.tcl $(LAYOUT_COMMON) FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(BANK_DIR)/place.odb $(BANK_DIR)/rfc_bank.lef &: $(BANK_DIR)/place.fingerprint
+	$(call layout,flow/rfc_bank.place.tcl,$(BANK_DIR),place,)
+
+# The timing views come from the constraints without their driving cells.
+$(BANK_DIR)/views.sdc: constraints/rfc_bank.func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(BANK_DIR)/views_%.fingerprint: $(BANK_DIR)/place.odb $(BANK_DIR)/views.sdc flow/rfc_bank.views.tcl \
+		flow/libraries.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $*)
+$(BANK_DIR)/rfc_bank_%.lib: $(BANK_DIR)/views_%.fingerprint
+	$(call layout,flow/rfc_bank.views.tcl,$(BANK_DIR),views_$*,CORNER=$*)
+
+# TOP
+# The top takes the placed partition as a black box, by its abstract and its slow view.
+BANK_VIEWS := $(BANK_DIR)/rfc_bank_SS.lib
+BANK_ABSTRACT := $(BANK_DIR)/rfc_bank.lef
+TOP_BLOCKS := BLOCK_LIBS=$(BANK_VIEWS) BLOCK_LEFS=$(BANK_ABSTRACT)
+
+nordend_rfc-synth: $(TOP_DIR)/synth/nordend_rfc.v
+nordend_rfc-floorplan: $(TOP_DIR)/floorplan.odb
+nordend_rfc-place: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/synth.fingerprint: $(RTL_FILES) constraints/nordend_rfc.func.sdc tools/synth.tcl \
+		$(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(TOP_DIR)/synth/nordend_rfc.v: $(TOP_DIR)/synth.fingerprint
+	$(call synthesize,nordend_rfc,$(TOP_DIR)/synth,constraints/nordend_rfc.func.sdc,rfc_bank,$(BANK_VIEWS),$(BANK_ABSTRACT))
+
+$(TOP_DIR)/floorplan.fingerprint: $(TOP_DIR)/synth/nordend_rfc.v constraints/nordend_rfc.func.sdc \
+		flow/nordend_rfc.floorplan.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.fingerprint
+	$(call layout,flow/nordend_rfc.floorplan.tcl,$(TOP_DIR),floorplan,NETLIST=$(TOP_DIR)/synth/nordend_rfc.v $(TOP_BLOCKS))
+
+$(TOP_DIR)/place.fingerprint: $(TOP_DIR)/floorplan.odb constraints/nordend_rfc.func.sdc \
+		flow/nordend_rfc.place.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR))
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.fingerprint
+	$(call layout,flow/nordend_rfc.place.tcl,$(TOP_DIR),place,$(TOP_BLOCKS))
+
+# FLOORPLAN CHECK
+floorplan-check: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
+	python3 scripts/check_floorplan.py rfc_bank --def $(BANK_DIR)/place.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	python3 scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/place.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(BANK_ABSTRACT)

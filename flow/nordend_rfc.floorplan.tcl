@@ -1,0 +1,183 @@
+source flow/libraries.tcl
+source flow/scan.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_verilog $::env(NETLIST)
+link_design nordend_rfc
+read_sdc constraints/nordend_rfc.func.sdc
+source $platform/setRC.tcl
+
+# OUTLINE
+# Two rows of four partitions with the band between them. Partitions sit on a 0.432 um step,
+# which keeps their M3 and M5 pins on the top's tracks and their rows on the top's sites.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+set step 0.432
+set row_pair 0.54
+set margin [expr {5 * $step}]
+set largest_channel 12.0
+set column_pitch [expr {floor(($partition_width + $largest_channel) / $step) * $step}]
+set channel [expr {$column_pitch - $partition_width}]
+set planned_band 164.0
+set upper_y [expr {ceil(($margin + $partition_height + $planned_band) / $row_pair) * $row_pair}]
+set band [expr {$upper_y - $margin - $partition_height}]
+set die_width [expr {2 * $margin + 4 * $partition_width + 3 * $channel}]
+set die_width [expr {ceil($die_width / $step) * $step}]
+set die_height [expr {ceil(($upper_y + $partition_height + $margin) / $row_pair) * $row_pair}]
+puts [format "outline: %.3f x %.3f um (%.2f:1), partitions %.2f x %.2f, channels %.3f, band %.2f" \
+    $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height $channel $band]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Column k holds banks 2k (bottom row, R0) and 2k+1 (top row, MX), so that every partition
+# turns its pin edge to the band.
+foreach partition $partitions {
+    regexp {u_bank([0-9]+)$} [$partition getName] -> bank
+    set x [expr {$margin + ($bank / 2) * $column_pitch}]
+    if {$bank % 2} {
+        place_macro -macro_name [$partition getName] -location [list $x $upper_y] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$partition getName] -location [list $x $margin] -orientation R0 -exact
+    }
+}
+
+# KEEP-OUT
+# The monitor's square takes no cells within its halo and no wires below M6.
+set keepout_size 30.0
+set keepout_halo 3.0
+set keepout_x [expr {0.40 * $die_width}]
+set keepout_y [expr {0.55 * $die_height}]
+set square [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
+    [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
+lassign $square square_x1 square_y1 square_x2 square_y2
+set fence [list [expr {$square_x1 - $keepout_halo}] [expr {$square_y1 - $keepout_halo}] \
+    [expr {$square_x2 + $keepout_halo}] [expr {$square_y2 + $keepout_halo}]]
+create_blockage -region $fence
+foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $square { ord::microns_to_dbu $value }]
+}
+
+# The rows under the fence go too, so that no tap or end cap lands there.
+lassign [lmap value $fence { ord::microns_to_dbu $value }] fence_x1 fence_y1 fence_x2 fence_y2
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $fence_y1 || [$box yMin] >= $fence_y2 || [$box xMax] <= $fence_x1 || [$box xMin] >= $fence_x2} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($fence_x1 - $origin_x) / $site_width}]
+    set right_x [expr {$origin_x + int(ceil(($fence_x2 - $origin_x) / double($site_width))) * $site_width}]
+    set right_sites [expr {$sites - ($right_x - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
+    }
+}
+
+# TAPS
+# The horizontal halo closes the channels and the side margins to cells.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x [expr {$channel / 2}] -halo_width_y $margin -row_min_width 14
+
+# POWER GRID
+# The band has rails on M1 and M2 and straps on M5 and M6; M7 straps run over the whole die and
+# land on the partitions' M6 straps. M8 and M9 carry the supply from the bumps, which sit on a
+# 50 um pitch for each rail with VDD and VSS interleaved. Each rail's M8 and M9 straps repeat
+# at the bump pitch, so that every bump of a rail sits where two of its straps cross.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+set bump_pitch 50.0
+set bump_strap 1.6
+set bump_offset 12.5
+add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing [expr {$bump_pitch / 2 - $bump_strap}] -pitch $bump_pitch -offset $bump_offset
+add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch / 2 - $bump_strap}] -pitch $bump_pitch -offset $bump_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [$partition_master getName]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# BUMPS
+# Feed points for the static drop analysis: the centre of each bump and two points 6 um either
+# side of it along its M9 strap, all within the 16 um footprint.
+set bumps [open $build_dir/bumps.tsv w]
+puts $bumps "net\tlayer\tx\ty"
+set first_strap [expr {$bump_offset + $bump_strap / 2}]
+for {set x $first_strap} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
+    set column [expr {round(($x - $first_strap) / ($bump_pitch / 2))}]
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    for {set y [expr {$first_strap + ($column % 2) * $bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        foreach along {-6.0 0.0 6.0} {
+            set point_y [expr {$y + $along}]
+            if {$point_y > 0 && $point_y < $die_height} { puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net $x $point_y] }
+        }
+    }
+}
+close $bumps
+
+# PINS
+# Fetch ports on the west and writeback ports on the east, both within the band's span, with
+# each fetch port's bits together; AXI on the north, and ring, scan, clocks and resets on the
+# south, where the wires cross the partitions on M7. Grouped writeback ports found no run of
+# free slots on one layer at the east edge, so place_pins orders them freely there.
+set band_bottom [expr {$margin + $partition_height + 1.0}]
+set band_top [expr {$upper_y - 1.0}]
+set west_region left:$band_bottom-$band_top
+set east_region right:$band_bottom-$band_top
+for {set port 0} {$port < 8} {incr port} {
+    set names [list "fetch_valid\[$port\]" "fetch_ready\[$port\]" "fetch_rvalid\[$port\]"]
+    for {set bit [expr {40 * $port}]} {$bit < 40 * $port + 40} {incr bit} { lappend names "fetch_req\[$bit\]" }
+    for {set bit [expr {320 * $port}]} {$bit < 320 * $port + 320} {incr bit} { lappend names "fetch_rdata\[$bit\]" }
+    set_io_pin_constraint -pin_names $names -region $west_region
+    set_io_pin_constraint -pin_names $names -group
+}
+for {set port 0} {$port < 4} {incr port} {
+    set names [list "wb_valid\[$port\]" "wb_ready\[$port\]"]
+    for {set bit [expr {176 * $port}]} {$bit < 176 * $port + 176} {incr bit} { lappend names "wb_data\[$bit\]" }
+    set_io_pin_constraint -pin_names $names -region $east_region
+}
+set north_ports {}
+set south_ports {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] ne "SIGNAL"} continue
+    if {[string match axi_* $name]} { lappend north_ports $name }
+    if {[regexp {^(ring_|scan_|clk$|rst_n$)} $name]} { lappend south_ports $name }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+
+# SCAN FLOPS
+swap_scan_flops scan_en
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

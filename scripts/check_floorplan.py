@@ -1,0 +1,430 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed DEF and the flow's settings to the floorplan targets."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# TARGETS
+UTILIZATION_TARGET = 62.0        # percent, partition, over the core less macros and halos
+UTILIZATION_TOLERANCE = 2.0      # points, binding once the partition is routed
+SLVT_SHARE_LIMIT = 35.0          # percent of the standard cells
+CHANNEL_LIMIT = 12.0             # um between partition columns
+KEEPOUT_SIZE = 30.0              # um, square
+KEEPOUT_HALO = 3.0               # um of placement blockage around it
+KEEPOUT_CENTRE = (0.40, 0.55)    # share of die width and height from the south-west corner
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+BAND_DEMAND_LIMIT = 0.70         # share of the band's horizontal track supply
+HORIZONTAL_SUPPLY = {"M2": (0.036, 0.30), "M4": (0.048, 0.60), "M6": (0.064, 0.70)}  # pitch um, usable share
+TOP_SIGNAL_LAYER = {"rfc_bank": "M6", "nordend_rfc": "M7"}
+TOP_SUPPLY_LAYER = {"rfc_bank": "M6", "nordend_rfc": "M9"}
+PIN_SIDES = {
+    "rfc_bank": [(r".*", "north")],
+    "nordend_rfc": [
+        (r"fetch_.*", "west_band"),
+        (r"wb_.*", "east_band"),
+        (r"axi_.*", "north"),
+        (r"(ring_.*|scan_.*|clk|rst_n)$", "south"),
+    ],
+}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+# LEF
+def read_lef(paths):
+    """Masters by name: size, class and the centre of each signal pin's first shape."""
+    masters = {}
+    for path in paths:
+        current = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                current = {"name": words[1], "size": (0.0, 0.0), "class": "", "pins": {}}
+                masters[words[1]] = current
+            elif current is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == current["name"]:
+                current = None
+            elif words[0] == "CLASS" and pin is None:
+                current["class"] = " ".join(words[1:])
+            elif words[0] == "SIZE":
+                current["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                current["pins"][pin] = None
+            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "RECT" and pin is not None and pin not in current["pins"]:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                current["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    for master in masters.values():
+        master["pins"] = {pin: point for pin, point in master["pins"].items() if point is not None}
+    return masters
+
+
+# DEF
+def read_def(path):
+    """The parts of a DEF that the checks need, in microns."""
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "placement_blockages": [],
+              "layer_blockages": [], "special_layers": set(), "routed_layers": set()}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = {
+                "master": master, "status": status, "x": float(x) / units, "y": float(y) / units, "orient": orient}
+        else:
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                design["components"][match.group(1).replace("\\", "")] = {"master": match.group(2), "status": "UNPLACED"}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry)
+        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "x": None, "y": None}
+        if layer and placed:
+            x1, y1, x2, y2 = (float(value) / units for value in layer.groups()[1:])
+            x, y = float(placed.group(2)) / units, float(placed.group(3)) / units
+            pin.update(layer=layer.group(1), x=x + (x1 + x2) / 2, y=y + (y1 + y2) / 2)
+        design["pins"][name.group(1).replace("\\", "")] = pin
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in (section.group(1).split(";\n") if section else []):
+        name = re.search(r"^\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        terms = [(owner.replace("\\", ""), pin) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+        design["nets"][name.group(1)] = terms
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
+            design["routed_layers"].add(layer)
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", section.group(1)))
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        rect = re.search(r"RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        if not rect:
+            continue
+        box = [float(value) / units for value in rect.groups()]
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        if layer:
+            design["layer_blockages"].append((layer.group(1), box))
+        elif "PLACEMENT" in entry:
+            design["placement_blockages"].append(box)
+    return design
+
+
+# FLOW SETTINGS
+def read_settings(flow_dir, level):
+    """Plain 'set NAME NUMBER' lines and the routing layers of the level's layout scripts."""
+    settings = {"signal_layers": None}
+    for script in sorted(Path(flow_dir).glob(f"{level}.*.tcl")):
+        for line in script.read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$", line)
+            if match:
+                settings[match.group(1)] = float(match.group(2))
+            match = re.match(r"\s*set_routing_layers\s+.*-signal\s+(\S+)-(\S+)", line)
+            if match:
+                settings["signal_layers"] = (match.group(1), match.group(2))
+    return settings
+
+
+# GEOMETRY
+def placed_box(component, master):
+    width, height = master["size"]
+    if component["orient"] in ("R90", "R270", "MXR90", "MYR90", "W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def placed_point(component, master, point):
+    """A master's point after the component's orientation (DEF names: N, S, FN, FS)."""
+    width, height = master["size"]
+    x, y = point
+    orient = component["orient"]
+    if orient in ("S", "R180"):
+        x, y = width - x, height - y
+    elif orient in ("FN", "MY"):
+        x = width - x
+    elif orient in ("FS", "MX"):
+        y = height - y
+    return component["x"] + x, component["y"] + y
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covers(outer, inner, slack=1e-3):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+def union_area(boxes):
+    """Area covered by a set of boxes, by cutting the plane at every edge."""
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, -math.inf
+        for bottom, upper in spans:
+            if upper > top:
+                covered += upper - max(bottom, top)
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def layer_index(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failures += 1
+
+    def figure(self, name, text):
+        print(f"INFO {name}: {text}")
+
+
+def standard_cells(design, masters):
+    cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise SystemExit(f"error: no LEF for master {component['master']} of {name}")
+        if master["class"].startswith("CORE"):
+            cells.append((name, component, master))
+    return cells
+
+
+def blocks(design, masters):
+    return [(name, component, masters[component["master"]]) for name, component in design["components"].items()
+            if masters[component["master"]]["class"].startswith("BLOCK")]
+
+
+def check_placed(design, masters, report):
+    unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
+    report.result("placed", not unplaced, f"{len(unplaced)} of {len(design['components'])} instances unplaced")
+    return not unplaced
+
+
+def check_layers(level, design, settings, report):
+    signal_limit = TOP_SIGNAL_LAYER[level]
+    supply_limit = TOP_SUPPLY_LAYER[level]
+    pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND") and pin["layer"]}
+    high_pins = sorted(layer for layer in pin_layers if layer_index(layer) > layer_index(signal_limit))
+    report.result("pin layers", not high_pins, f"signal pins on {sorted(pin_layers)}, limit {signal_limit}")
+    high_wires = sorted(layer for layer in design["routed_layers"] if layer_index(layer) > layer_index(signal_limit))
+    report.result("signal wire layers", not high_wires, f"routed on {sorted(design['routed_layers']) or 'nothing yet'}, limit {signal_limit}")
+    high_supply = sorted(layer for layer in design["special_layers"] if layer_index(layer) > layer_index(supply_limit))
+    report.result("supply layers", not high_supply, f"grid on {sorted(design['special_layers'])}, limit {supply_limit}")
+    layers = settings.get("signal_layers")
+    if layers is None:
+        report.result("routing setting", False, "no set_routing_layers -signal in the level's layout scripts")
+    else:
+        report.result("routing setting", layer_index(layers[1]) <= layer_index(signal_limit),
+                      f"set_routing_layers -signal {layers[0]}-{layers[1]}, limit {signal_limit}")
+
+
+def check_pin_sides(level, design, band, report):
+    die = design["die"]
+    tolerance = 0.5
+    misplaced = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        side = next((side for pattern, side in PIN_SIDES[level] if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))), None)
+        west = pin["x"] - die[0] <= tolerance
+        east = die[2] - pin["x"] <= tolerance
+        south = pin["y"] - die[1] <= tolerance
+        north = die[3] - pin["y"] <= tolerance
+        in_band = band is not None and band[0] <= pin["y"] <= band[1]
+        correct = {"north": north, "south": south, "west_band": west and in_band, "east_band": east and in_band}.get(side, False)
+        if not correct:
+            misplaced.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) wants {side}")
+    report.result("pin sides", not misplaced, f"{len(misplaced)} misplaced" + (f", first {misplaced[:3]}" if misplaced else ""))
+
+
+def check_slvt(design, masters, report):
+    cells = [component["master"] for name, component, master in standard_cells(design, masters)
+             if master["class"] == "CORE" and not component["master"].startswith("TAPCELL")]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    report.result("SLVT share", share <= SLVT_SHARE_LIMIT, f"{share:.1f} % of {len(cells)} cells, limit {SLVT_SHARE_LIMIT:.0f} %")
+
+
+def check_partition(design, masters, settings, report):
+    die = design["die"]
+    halo = settings.get("halo")
+    if halo is None:
+        report.result("settings", False, "no macro halo in the partition's floorplan script")
+        return
+    halos = []
+    pin_faces = []
+    columns = []
+    for name, component, master in blocks(design, masters):
+        box = placed_box(component, master)
+        west_column = (box[0] + box[2]) / 2 < (die[0] + die[2]) / 2
+        halos.append([max(box[0] - halo, die[0]), max(box[1] - halo, die[1]), min(box[2] + halo, die[2]), min(box[3] + halo, die[3])])
+        columns.append(abs(box[0] - die[0]) < 1e-3 if west_column else abs(box[2] - die[2]) < 1e-3)
+        pin_x = [placed_point(component, master, point)[0] for point in master["pins"].values()]
+        centre = (box[0] + box[2]) / 2
+        faces_centre = all(x > centre for x in pin_x) if west_column else all(x < centre for x in pin_x)
+        pin_faces.append(f"{name} {component['orient']}" + ("" if faces_centre else " faces away"))
+    if not columns:
+        report.result("macros", False, "no macros found")
+        return
+    report.result("macro columns", all(columns) and len(columns) == 4,
+                  f"{sum(columns)} of {len(columns)} macros flush with a long edge")
+    facing = all(not text.endswith("faces away") for text in pin_faces)
+    report.result("macro orientation", facing, "; ".join(pin_faces))
+    cell_area = sum(master["size"][0] * master["size"][1] for name, component, master in standard_cells(design, masters)
+                    if not re.match(r"(FILLER|DECAP)", component["master"]))
+    core = (die[2] - die[0]) * (die[3] - die[1])
+    macro_area = union_area(halos)
+    utilization = 100.0 * cell_area / (core - macro_area)
+    text = f"{utilization:.1f} % (cells with taps {cell_area:.0f} um2 over {core - macro_area:.0f} um2), target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}"
+    if design["routed_layers"]:
+        report.result("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, text)
+    else:
+        report.figure("utilization", text + ", binding once routed")
+
+
+def check_top(design, masters, settings, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    partitions = sorted(((component["x"], component["y"], name, component, master)
+                         for name, component, master in blocks(design, masters)), key=lambda entry: (entry[0], entry[1]))
+    if len(partitions) != 8:
+        report.result("partitions", False, f"{len(partitions)} partitions, want 8")
+        return None
+    boxes = [placed_box(component, master) for x, y, name, component, master in partitions]
+    middle = (die[1] + die[3]) / 2
+    wrong = [f"{entry[2]} {entry[3]['orient']}" for entry, box in zip(partitions, boxes)
+             if (box[1] < middle and entry[3]["orient"] not in ("N", "R0")) or (box[1] > middle and entry[3]["orient"] not in ("FS", "MX"))]
+    report.result("partition orientation", not wrong, "bottom row R0, top row MX" + (f"; wrong: {wrong}" if wrong else ""))
+    report.figure("outline", f"{width:.2f} x {height:.2f} um, {height / width:.2f}:1")
+
+    lower = sorted((box for box in boxes if box[1] < middle), key=lambda box: box[0])
+    upper = sorted((box for box in boxes if box[1] > middle), key=lambda box: box[0])
+    channels = [right[0] - left[2] for row in (lower, upper) for left, right in zip(row, row[1:])]
+    report.result("channels", len(channels) == 6 and all(0 <= channel <= CHANNEL_LIMIT + 1e-3 for channel in channels),
+                  f"{', '.join(f'{channel:.3f}' for channel in channels)} um, limit {CHANNEL_LIMIT:.0f}")
+    band = (max(box[3] for box in lower), min(box[1] for box in upper))
+    report.figure("band", f"{band[1] - band[0]:.2f} um tall")
+
+    centre = (die[0] + KEEPOUT_CENTRE[0] * width, die[1] + KEEPOUT_CENTRE[1] * height)
+    square = [centre[0] - KEEPOUT_SIZE / 2, centre[1] - KEEPOUT_SIZE / 2, centre[0] + KEEPOUT_SIZE / 2, centre[1] + KEEPOUT_SIZE / 2]
+    fence = [square[0] - KEEPOUT_HALO, square[1] - KEEPOUT_HALO, square[2] + KEEPOUT_HALO, square[3] + KEEPOUT_HALO]
+    report.result("keep-out blockage", any(covers(box, fence) for box in design["placement_blockages"]),
+                  f"placement blockage over ({fence[0]:.1f}, {fence[1]:.1f}) to ({fence[2]:.1f}, {fence[3]:.1f})")
+    missing = [layer for layer in KEEPOUT_LAYERS
+               if not any(name == layer and covers(box, square) for name, box in design["layer_blockages"])]
+    report.result("keep-out routing blockage", not missing, f"layers {KEEPOUT_LAYERS}" + (f", missing {missing}" if missing else ""))
+    inside = [name for name, component in design["components"].items() if component["status"] != "UNPLACED"
+              and overlap(placed_box(component, masters[component["master"]]), fence)]
+    report.result("keep-out cells", not inside, f"{len(inside)} instances inside" + (f", first {inside[:3]}" if inside else ""))
+    return band, lower, square
+
+
+def check_band_demand(design, masters, band, lower, square, report):
+    """Nets whose pins lie on both sides of a cut, against the horizontal tracks across the band."""
+    positions = {}
+    for name, component in design["components"].items():
+        if component["status"] == "UNPLACED":
+            continue
+        master = masters[component["master"]]
+        box = placed_box(component, master)
+        positions[name] = (master, component, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    spans = []
+    for net, terms in design["nets"].items():
+        xs = []
+        for owner, pin in terms:
+            if owner == "PIN":
+                if design["pins"].get(pin, {}).get("x") is not None:
+                    xs.append(design["pins"][pin]["x"])
+            elif owner in positions:
+                master, component, centre = positions[owner]
+                point = master["pins"].get(pin)
+                xs.append(placed_point(component, master, point)[0] if master["class"].startswith("BLOCK") and point else centre[0])
+        if len(xs) > 1:
+            spans.append((min(xs), max(xs)))
+    per_um = sum(share / pitch for pitch, share in HORIZONTAL_SUPPLY.values())
+    cuts = [("channel %d" % index, (left[2] + right[0]) / 2) for index, (left, right) in enumerate(zip(lower, lower[1:]))]
+    cuts.append(("keep-out", (square[0] + square[2]) / 2))
+    for label, x in cuts:
+        demand = sum(1 for low, high in spans if low < x < high)
+        height = band[1] - band[0]
+        supply = per_um * height
+        if square[0] < x < square[2]:
+            blocked = sum(share / pitch for layer, (pitch, share) in HORIZONTAL_SUPPLY.items() if layer in KEEPOUT_LAYERS)
+            supply -= blocked * (square[3] - square[1])
+        share = demand / supply
+        report.result(f"band demand at {label}", share <= BAND_DEMAND_LIMIT,
+                      f"x {x:.1f} um: {demand} nets over {supply:.0f} tracks, {100 * share:.0f} %, limit {100 * BAND_DEMAND_LIMIT:.0f} %")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=sorted(TOP_SIGNAL_LAYER))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    arguments = parser.parse_args()
+
+    masters = read_lef(arguments.lef)
+    design = read_def(arguments.def_file)
+    settings = read_settings(arguments.flow, arguments.level)
+    report = Report()
+
+    if check_placed(design, masters, report):
+        check_layers(arguments.level, design, settings, report)
+        check_slvt(design, masters, report)
+        if arguments.level == "rfc_bank":
+            check_partition(design, masters, settings, report)
+            check_pin_sides(arguments.level, design, None, report)
+        else:
+            found = check_top(design, masters, settings, report)
+            if found is None:
+                report.result("floorplan", False, "no partition grid to check")
+            else:
+                band, lower, square = found
+                check_pin_sides(arguments.level, design, band, report)
+                check_band_demand(design, masters, band, lower, square, report)
+
+    print(f"{arguments.level}: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
