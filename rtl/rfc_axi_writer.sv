@@ -34,7 +34,7 @@ module rfc_axi_writer
 );
 
   localparam int DATA_DEPTH = 5;
-  localparam int ADDRESS_DEPTH = 5;
+  localparam int ADDRESS_DEPTH = 7;     // four pipeline stages and a beat a cycle
   localparam int OUTSTANDING = 32;
 
   logic [2:0] data_count;
@@ -58,7 +58,13 @@ module rfc_axi_writer
   logic [17:0] product_high;            // row[9:8] * pitch
   logic [30:0] product_base;
   logic [3:0] product_column_low;
+  logic row_valid;
+  logic [25:0] row_product;             // row * pitch
+  logic [30:0] row_base;
+  logic [3:0] row_column_low;
+  logic address_valid;
   logic [30:0] address_sum;
+  logic [3:0] address_column_low;
 
   logic response_seen;
   logic [1:0] response_code;
@@ -67,9 +73,17 @@ module rfc_axi_writer
   logic [2:0] retire_frame1;
   logic [3:0] change_frame0;             // signed
   logic [3:0] change_frame1;
-  logic [3:0] data_after;
-  logic [3:0] address_after;
+  logic data_pop;
+  logic address_pop;
+  logic [3:0] data_before;
+  logic [3:0] address_before;
   logic [6:0] response_after;
+  logic data_idle;
+  logic data_taking;
+  logic address_idle;
+  logic address_taking;
+  logic response_idle;
+  logic response_taking;
   logic space_if_taking;
   logic space_if_idle;
   logic [2:0] head_blocks;
@@ -77,17 +91,23 @@ module rfc_axi_writer
   // SPACE
   // Counts include the beat in the merge register and those in the address
   // pipeline, because none of them can wait. The flag is registered from the counts
-  // of the next cycle, and the merge decision of this cycle selects late.
-  assign data_after = {1'b0, data_count} + 4'(beat_valid) - 4'(axi_wvalid && axi_wready);
-  assign address_after = {1'b0, address_count} + 4'(product_valid) + 4'(digit_valid) + 4'(beat_valid)
-                         - 4'(axi_awvalid && axi_awready);
+  // of the next cycle. Both pops and the merge decision of this cycle are late, so
+  // each limit is prepared for both cases and they only select.
+  assign data_pop = axi_wvalid && axi_wready;
+  assign address_pop = axi_awvalid && axi_awready;
+  assign data_before = {1'b0, data_count} + 4'(beat_valid);
+  assign address_before = {1'b0, address_count} + 4'(beat_valid) + 4'(digit_valid) + 4'(product_valid)
+                          + 4'(row_valid) + 4'(address_valid);
   assign response_after = {1'b0, response_count} + 7'(beat_valid) - 7'(response_pop);
-  assign space_if_idle = (data_after < 4'(DATA_DEPTH))
-                         && (address_after < 4'(ADDRESS_DEPTH))
-                         && (response_after < 7'(OUTSTANDING));
-  assign space_if_taking = (data_after + 4'd1 < 4'(DATA_DEPTH))
-                           && (address_after + 4'd1 < 4'(ADDRESS_DEPTH))
-                           && (response_after + 7'd1 < 7'(OUTSTANDING));
+
+  assign data_idle = data_pop ? (data_before < 4'(DATA_DEPTH + 1)) : (data_before < 4'(DATA_DEPTH));
+  assign data_taking = data_pop ? (data_before < 4'(DATA_DEPTH)) : (data_before < 4'(DATA_DEPTH - 1));
+  assign address_idle = address_pop ? (address_before < 4'(ADDRESS_DEPTH + 1)) : (address_before < 4'(ADDRESS_DEPTH));
+  assign address_taking = address_pop ? (address_before < 4'(ADDRESS_DEPTH)) : (address_before < 4'(ADDRESS_DEPTH - 1));
+  assign response_idle = response_after < 7'(OUTSTANDING);
+  assign response_taking = response_after < 7'(OUTSTANDING - 1);
+  assign space_if_idle = data_idle && address_idle && response_idle;
+  assign space_if_taking = data_taking && address_taking && response_taking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,7 +126,7 @@ module rfc_axi_writer
     .rst_n      (rst_n),
     .push       (beat_valid),
     .push_data  ({{8{beat_blocks[3]}}, {8{beat_blocks[2]}}, {8{beat_blocks[1]}}, {8{beat_blocks[0]}}, beat_data}),
-    .pop        (axi_wvalid && axi_wready),
+    .pop        (data_pop),
     .head_valid (axi_wvalid),
     .head_data  (data_head),
     .count      (data_count)
@@ -118,8 +138,9 @@ module rfc_axi_writer
   // ADDRESS PIPELINE
   // Address in 512-byte units: base + row * pitch + column div 16. The row is
   // taken in two-bit digits, each selecting 0, 1, 2 or 3 times the pitch. The
-  // second stage adds the digits in pairs and the third adds up the address.
-  // The low four column bits give address bits [8:5].
+  // second stage adds the digits in pairs, the third sums the pairs into the row
+  // product and the fourth adds the base. The low four column bits give address
+  // bits [8:5].
   always_ff @(posedge clk) begin
     pitch_triple <= {2'd0, row_pitch} + {1'b0, row_pitch, 1'b0};
   end
@@ -139,12 +160,17 @@ module rfc_axi_writer
     if (!rst_n) begin
       digit_valid <= 1'b0;
       product_valid <= 1'b0;
+      row_valid <= 1'b0;
+      address_valid <= 1'b0;
     end else begin
       digit_valid <= beat_valid;
       product_valid <= digit_valid;
+      row_valid <= product_valid;
+      address_valid <= row_valid;
     end
   end
 
+  // Digits
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       digit_multiple <= multiple;
@@ -153,6 +179,7 @@ module rfc_axi_writer
     end
   end
 
+  // Pairs
   always_ff @(posedge clk) begin
     if (digit_valid) begin
       product_low <= {2'd0, digit_multiple[0]} + {digit_multiple[1], 2'd0};
@@ -163,7 +190,22 @@ module rfc_axi_writer
     end
   end
 
-  assign address_sum = product_base + {11'd0, product_low} + {7'd0, product_middle, 4'd0} + {5'd0, product_high, 8'd0};
+  // Row product
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      row_product <= {6'd0, product_low} + {2'd0, product_middle, 4'd0} + {product_high, 8'd0};
+      row_base <= product_base;
+      row_column_low <= product_column_low;
+    end
+  end
+
+  // Base
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      address_sum <= row_base + {5'd0, row_product};
+      address_column_low <= row_column_low;
+    end
+  end
 
   rfc_queue #(
     .WIDTH (35),
@@ -171,9 +213,9 @@ module rfc_axi_writer
   ) u_address (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (product_valid),
-    .push_data  ({address_sum, product_column_low}),
-    .pop        (axi_awvalid && axi_awready),
+    .push       (address_valid),
+    .push_data  ({address_sum, address_column_low}),
+    .pop        (address_pop),
     .head_valid (axi_awvalid),
     .head_data  (address_head),
     .count      (address_count)

@@ -27,7 +27,7 @@ module rfc_drain_merge
 
   logic [BANKS-1:0] head_valid;
   logic [ENTRY_BITS-1:0] head_data [BANKS];
-  logic [3:0] queue_count [BANKS];
+  logic [$clog2(DRAIN_CREDITS+1)-1:0] queue_count [BANKS];
   logic [BANKS-1:0] take;
   logic [7:0] age [BANKS];
   logic [7:0] age_step [BANKS];

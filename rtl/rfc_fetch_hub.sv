@@ -139,9 +139,26 @@ module rfc_fetch_hub
     end
   end
 
+  // BAND STATE
+  // The band state comes from the fill engine across the block, so it is copied into a
+  // register here. The window therefore sees an advance or a loaded row one cycle late,
+  // which the fill hold after an advance covers.
+  logic [ROW_BITS-1:0] window_top;
+  logic [ROW_BITS:0]   window_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_top <= '0;
+      window_loaded <= '0;
+    end else begin
+      window_top <= band_top;
+      window_loaded <= loaded_rows;
+    end
+  end
+
   // WINDOW CHECK AND SLOT
   // The band spans at most two groups of 16 rows, so the check is a pair of compares on the
-  // upper and lower digits. The decrement sits on the request side to keep band_top shallow.
+  // upper and lower digits. The decrement sits on the request side to keep window_top shallow.
   logic [FETCH_PORTS-1:0][ROW_BITS-4:0]  row_high_less;
   logic [FETCH_PORTS-1:0]                in_band;
   logic [FETCH_PORTS-1:0]                loaded;
@@ -152,9 +169,9 @@ module rfc_fetch_hub
   always_comb begin
     for (int port = 0; port < FETCH_PORTS; port++) begin
       row_high_less[port] = {1'b0, request_row[port][ROW_BITS-1:4]} - 1'b1;
-      in_band[port] = ((request_row[port][ROW_BITS-1:4] == band_top[ROW_BITS-1:4]) & (request_row[port][3:0] >= band_top[3:0]))
-                    | ((row_high_less[port] == {1'b0, band_top[ROW_BITS-1:4]}) & (request_row[port][3:0] < band_top[3:0]));
-      loaded[port] = {1'b0, request_row[port]} < loaded_rows;
+      in_band[port] = ((request_row[port][ROW_BITS-1:4] == window_top[ROW_BITS-1:4]) & (request_row[port][3:0] >= window_top[3:0]))
+                    | ((row_high_less[port] == {1'b0, window_top[ROW_BITS-1:4]}) & (request_row[port][3:0] < window_top[3:0]));
+      loaded[port] = {1'b0, request_row[port]} < window_loaded;
       malformed[port] = (|request_reserved[port]) | (&request_column[port][8:5]);
       error[port] = malformed[port] | !in_band[port] | !loaded[port];
       slot[port] = row_slot(request_row[port]);

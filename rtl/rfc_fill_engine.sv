@@ -44,31 +44,35 @@ module rfc_fill_engine
   logic [25:0] row_offset;            // row * pitch, 512-byte units
   logic [4:0] slot;
   logic [3:0] burst_count;
-  logic [7:0] beat_count;
+  logic address_taken;               // an AR handshake in the last cycle
+  logic [7:0] beat_count;            // beats captured so far in this row
+  logic [3:0] capture_column;        // one-hot, column of the next captured beat
+  logic capture_valid;
+  logic [255:0] capture_data;
+  logic [1:0] capture_response;
   logic [30:0] read_address;
   logic [2:0] credit [BANKS];
   logic [2:0] credit_next [BANKS];
   logic [BANKS-1:0] credit_free;
+  logic [BANKS-1:0] debit;
+  logic [3:0] pair_free;
   logic [255:0] fill_beat;
   logic [4:0] beat_slot;
   logic [5:0] beat_column;
 
-  logic accept;
-  logic address_handshake;
+  logic distribute;
+  logic row_end;
   logic row_wanted;
   logic start_row;
   logic credits_full;
   logic row_done;
   logic discard_done;
   logic advance_now;
-  logic [1:0] column_now;
-  logic [1:0] column_after;
+  logic [3:0] column_now;
+  logic [3:0] column_after;
   logic pair_now;
   logic pair_after;
   logic ready_load;
-
-  assign accept = axi_rvalid && axi_rready;
-  assign address_handshake = axi_arvalid && axi_arready;
 
   // BAND CONTROL
   assign advance_now = advance_pending
@@ -107,7 +111,7 @@ module rfc_fill_engine
                       && (hold_count == '0);
 
   always_comb begin
-    credits_full = (fill_valid == '0);
+    credits_full = 1'b1;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (credit[bank] != 3'(FILL_CREDITS)) begin
         credits_full = 1'b0;
@@ -116,7 +120,7 @@ module rfc_fill_engine
   end
 
   assign row_done = (state == FILL_LOAD) && (beat_count == 8'(BEATS_PER_ROW)) && credits_full;
-  assign discard_done = (state == FILL_DISCARD) && !axi_arvalid && (beat_count == {burst_count, 4'd0});
+  assign discard_done = (state == FILL_DISCARD) && !axi_arvalid && !address_taken && (beat_count == {burst_count, 4'd0});
   assign start_row = (state == FILL_IDLE) && row_wanted && !frame_start;
 
   always_comb begin
@@ -171,39 +175,70 @@ module rfc_fill_engine
   assign fill_busy = (state != FILL_IDLE);
 
   // READ ADDRESS CHANNEL
+  // The ready input only clears the valid and sets a flag. The count and the
+  // address step a cycle later, so the bursts of a row go out every other cycle at most.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
-      burst_count <= '0;
-    end else if (start_row) begin
-      axi_arvalid <= 1'b1;
-      burst_count <= '0;
-    end else if (address_handshake) begin
-      burst_count <= burst_count + 4'd1;
-      if ((burst_count == 4'(BURSTS_PER_ROW - 1)) || (state != FILL_LOAD) || frame_start) begin
+      address_taken <= 1'b0;
+    end else begin
+      address_taken <= axi_arvalid && axi_arready;
+      if (start_row) begin
+        axi_arvalid <= 1'b1;
+      end else if (address_taken) begin
+        axi_arvalid <= (burst_count != 4'(BURSTS_PER_ROW - 1)) && (state == FILL_LOAD) && !frame_start;
+      end else if (axi_arready) begin
         axi_arvalid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_count <= '0;
+    end else if (start_row) begin
+      burst_count <= '0;
+    end else if (address_taken) begin
+      burst_count <= burst_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (start_row) begin
       read_address <= fill_base + {5'd0, row_offset};
-    end else if (address_handshake) begin
+    end else if (address_taken) begin
       read_address <= read_address + 31'd1;
     end
   end
 
   assign axi_araddr = {read_address, 9'd0};
 
-  // READ DATA CHANNEL
+  // READ DATA CAPTURE
+  // Every R input lands in its own register, and the beat is handled in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= axi_rdata;
+    capture_response <= axi_rresp;
+  end
+
+  // BEAT COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
+      capture_column <= 4'b0001;
     end else if (start_row) begin
       beat_count <= '0;
-    end else if (accept) begin
+      capture_column <= 4'b0001;
+    end else if (capture_valid) begin
       beat_count <= beat_count + 8'd1;
+      capture_column <= {capture_column[2:0], capture_column[3]};
     end
   end
 
@@ -211,27 +246,33 @@ module rfc_fill_engine
     if (!rst_n) begin
       read_error <= 1'b0;
     end else begin
-      read_error <= accept && (axi_rresp != 2'b00);
+      read_error <= capture_valid && (capture_response != 2'b00);
     end
   end
 
   // BEAT DISTRIBUTION
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        fill_valid[bank] <= accept && (state == FILL_LOAD) && (beat_count[1:0] == 2'(bank / 2));
-      end
+  // A beat captured after a frame start is counted but not written. The word
+  // registers load every cycle, so the captured valid carries no enable load.
+  assign distribute = capture_valid && (state == FILL_LOAD);
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      debit[bank] = distribute && capture_column[bank / 2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      fill_beat <= axi_rdata;
-      beat_slot <= slot;
-      beat_column <= beat_count[7:2];
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end else begin
+      fill_valid <= debit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_beat <= capture_data;
+    beat_slot <= slot;
+    beat_column <= beat_count[7:2];
   end
 
   always_comb begin
@@ -243,12 +284,17 @@ module rfc_fill_engine
   end
 
   // FILL CREDITS
-  // A credit is taken when the word leaves in fill_valid, one cycle after the
-  // beat was accepted.
+  // A credit is taken when the captured beat is distributed, one cycle after the
+  // beat was accepted and one before its word leaves in fill_valid.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      credit_next[bank] = credit[bank] - 3'(fill_valid[bank]) + 3'(fill_credit[bank]);
-      credit_free[bank] = (credit_next[bank] != '0);
+      credit_next[bank] = credit[bank] - 3'(debit[bank]) + 3'(fill_credit[bank]);
+      credit_free[bank] = (credit[bank] > 3'd1)
+                          || ((credit[bank] == 3'd1) && (!debit[bank] || fill_credit[bank]))
+                          || fill_credit[bank];
+    end
+    for (int column = 0; column < 4; column++) begin
+      pair_free[column] = credit_free[2*column] && credit_free[2*column+1];
     end
   end
 
@@ -263,13 +309,15 @@ module rfc_fill_engine
   end
 
   // READY
-  // The beat of this cycle is not yet counted in the credits. While rready is
-  // high it may be taken, so the next column must have credit as well as this one.
-  assign column_now = beat_count[1:0];
-  assign column_after = beat_count[1:0] + 2'd1;
-  assign pair_now = credit_free[2*column_now] && credit_free[2*column_now+1];
-  assign pair_after = credit_free[2*column_after] && credit_free[2*column_after+1];
-  assign ready_load = (beat_count != 8'(BEATS_PER_ROW)) && pair_now && (!axi_rready || pair_after);
+  // The next credits count every captured beat, but not one accepted in this
+  // cycle. While rready is high such a beat may arrive, so the column after it
+  // must have credit as well.
+  assign column_now = capture_valid ? {capture_column[2:0], capture_column[3]} : capture_column;
+  assign column_after = {column_now[2:0], column_now[3]};
+  assign row_end = capture_valid ? (beat_count == 8'(BEATS_PER_ROW - 1)) : (beat_count == 8'(BEATS_PER_ROW));
+  assign pair_now = |(column_now & pair_free);
+  assign pair_after = |(column_after & pair_free);
+  assign ready_load = !row_end && pair_now && (!axi_rready || pair_after);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,15 +20,14 @@ module rfc_queue #(
   logic [WIDTH-1:0] entry [STORE];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0] stored;
-  logic head_load;
-  logic from_store;
-  logic bypass;
-  logic store_write;
+  logic [COUNT_BITS-1:0] stored;        // entries behind the head
+  (* keep *) logic head_load;
+  (* keep *) logic head_enable;         // head_load, for the data register alone
+  logic take;
   logic [COUNT_BITS-1:0] stored_load;
   logic [COUNT_BITS-1:0] stored_hold;
-  logic [COUNT_BITS-1:0] stored_next;
   logic [WIDTH-1:0] store_head;
+  (* keep *) logic [WIDTH-1:0] head_next;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     if (pointer == POINTER_BITS'(STORE - 1)) begin
@@ -37,30 +36,13 @@ module rfc_queue #(
     return pointer + 1'b1;
   endfunction
 
-  // HEAD CONTROL
-  // The head reloads when it is empty or popped, from the ring if it holds
-  // anything, otherwise straight from the push. The pop is often a late input,
-  // so every next value is prepared for both cases and the pop selects.
-  assign head_load = !head_valid || pop;
-  assign from_store = head_load && (stored != '0);
-  assign bypass = head_load && (stored == '0) && push;
-  assign store_write = push && !bypass;
-
-  always_comb begin
-    if (stored != '0) begin
-      stored_load = stored + COUNT_BITS'(push) - 1'b1;
-    end else begin
-      stored_load = '0;
-    end
-    stored_hold = stored + COUNT_BITS'(push);
-    stored_next = head_load ? stored_load : stored_hold;
-  end
-
+  // RING
+  // Every push is written at the write pointer, also one that goes straight to
+  // the head, so the ring write never depends on the pop. The read pointer then
+  // steps past every entry the head takes.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= (stored != '0) || push;
+    if (push) begin
+      entry[write_pointer] <= push_data;
     end
   end
 
@@ -73,16 +55,38 @@ module rfc_queue #(
     end
   end
 
+  // HEAD
+  // The pop is often a late input, so it only enables the head register and
+  // selects among counts prepared for both cases. The next head is chosen by
+  // the registered count alone. The enable, its copy for the control and the
+  // next head are kept nets, so that synthesis neither folds the pop into the
+  // data select nor hangs the pointers on the buffers of the wide enable.
+  assign head_load = !head_valid || pop;
+  assign head_enable = !head_valid || pop;
+  assign take = head_load && ((stored != '0) || push);
+  assign head_next = (stored != '0) ? store_head : push_data;
+
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= (stored != '0) ? store_head : push_data;
+    if (head_enable) begin
+      head_data <= head_next;
     end
   end
 
-  // RING
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      entry[write_pointer] <= push_data;
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= (stored != '0) || push;
+    end
+  end
+
+  // POINTERS
+  always_comb begin
+    stored_hold = stored + COUNT_BITS'(push);
+    if (stored != '0) begin
+      stored_load = stored + COUNT_BITS'(push) - 1'b1;
+    end else begin
+      stored_load = '0;
     end
   end
 
@@ -92,13 +96,13 @@ module rfc_queue #(
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      if (store_write) begin
+      if (push) begin
         write_pointer <= next_pointer(write_pointer);
       end
-      if (from_store) begin
+      if (take) begin
         read_pointer <= next_pointer(read_pointer);
       end
-      stored <= stored_next;
+      stored <= head_load ? stored_load : stored_hold;
     end
   end
 
