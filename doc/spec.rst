@@ -219,8 +219,10 @@ within 7 cycles.
 Error requests
 --------------
 
-A granted request is an error when any of the following holds, using
-``band_top`` and ``loaded_rows`` in force in the grant cycle:
+A granted request is an error when any of the following holds, using the fetch
+hub's copy of ``band_top`` and ``loaded_rows``. The copy is registered next to
+the hub, so it takes a new value one cycle after the band control does. The
+12-cycle fill hold after an advance covers that cycle.
 
 * ``fetch_req[39:19]`` is not zero
 * the word column is above 479
