@@ -50,7 +50,7 @@ if {$::env(SYNTH_BLACKBOX) ne ""} {
 }
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $output_dir/stages
 report_results > $output_dir/results.rpt
 report_cell_usage > $output_dir/cells.rpt
 report_design_area > $output_dir/area.rpt
