@@ -6,10 +6,7 @@ read_db $::env(DATABASE)
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] \
-                || [string match DECAP* [$master getName]]} {
-            lappend physical [$master getName]
-        }
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST_OUT)
