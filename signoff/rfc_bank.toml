@@ -1,0 +1,34 @@
+include = "signoff/rfc_bank.limits.toml"
+design = "designs/rfc_bank.json"
+
+[files]
+synth = "build/rfc_bank/synth/rfc_bank.v"
+def = "build/rfc_bank/final.def"
+gds = "build/rfc_bank/final.gds"
+
+# Partition budget, the same at all eight positions: inputs arrive at 55 % of the period and
+# outputs leave by 45 %.
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_bank.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
