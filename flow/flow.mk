@@ -7,7 +7,7 @@ BUILD_DIR ?= build
 BANK_DIR := $(BUILD_DIR)/rfc_bank
 TOP_DIR := $(BUILD_DIR)/nordend_rfc
 RTL_FILES := rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LAYOUT_COMMON := flow/libraries.tcl flow/scan.tcl
+LAYOUT_COMMON := flow/libraries.tcl flow/scan.tcl flow/regions.tcl
 
 # $(call fingerprint,SETTINGS) as a recipe: the inputs' checksums and the stage's settings
 define fingerprint
@@ -21,7 +21,7 @@ endef
 FORCE:
 .PRECIOUS: $(BANK_DIR)/views_%.fingerprint
 
-flow: nordend_rfc-place rfc_bank-views floorplan-check
+flow: nordend_rfc-place rfc_bank-views rfc_bank-gds rfc_bank-final-views floorplan-check
 
 # PARTITION
 rfc_bank-synth: $(BANK_DIR)/synth/rfc_bank.v
@@ -53,9 +53,55 @@ $(BANK_DIR)/views.sdc: constraints/rfc_bank.func.sdc
 
 $(BANK_DIR)/views_%.fingerprint: $(BANK_DIR)/place.odb $(BANK_DIR)/views.sdc flow/rfc_bank.views.tcl \
 		flow/libraries.tcl FORCE
-	$(call fingerprint,$(PLATFORM_DIR) $*)
+	$(call fingerprint,$(PLATFORM_DIR) $* $(LAYOUT_CTS_ARGS))
 $(BANK_DIR)/rfc_bank_%.lib: $(BANK_DIR)/views_%.fingerprint
 	$(call layout,flow/rfc_bank.views.tcl,$(BANK_DIR),views_$*,CORNER=$*)
+
+# PARTITION CLOCK TREE, ROUTING AND HAND-OFF
+# The routed partition gives the final abstract, timing views and GDS under build/rfc_bank/final/.
+BANK_FINAL := $(BANK_DIR)/final
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PYTHON_EXE ?= python3
+
+.PHONY: rfc_bank-cts rfc_bank-route rfc_bank-gds rfc_bank-final-views
+.PRECIOUS: $(BANK_FINAL)/views_%.fingerprint
+
+rfc_bank-cts: $(BANK_DIR)/cts.odb
+rfc_bank-route: $(BANK_DIR)/final.odb
+rfc_bank-gds: $(BANK_DIR)/final.gds
+rfc_bank-final-views: $(BANK_FINAL)/rfc_bank_SS.lib $(BANK_FINAL)/rfc_bank_TT.lib $(BANK_FINAL)/rfc_bank_FF.lib
+
+# Clock tree and routing repair at the slow and the fast corner together.
+REPAIR_CORNERS := SS FF
+
+$(BANK_DIR)/cts.fingerprint: $(BANK_DIR)/place.odb constraints/rfc_bank.func.sdc flow/rfc_bank.cts.tcl \
+		flow/libraries.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_CTS_ARGS))
+$(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.fingerprint
+	$(call layout,flow/rfc_bank.cts.tcl,$(BANK_DIR),cts,CORNERS="$(REPAIR_CORNERS)")
+
+$(BANK_DIR)/route.fingerprint: $(BANK_DIR)/cts.odb constraints/rfc_bank.func.sdc flow/rfc_bank.route.tcl \
+		flow/libraries.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
+$(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_FINAL)/rfc_bank.lef &: $(BANK_DIR)/route.fingerprint
+	@mkdir -p $(BANK_FINAL)
+	$(call layout,flow/rfc_bank.route.tcl,$(BANK_DIR),route,CORNERS="$(REPAIR_CORNERS)")
+
+# The fakeram has an abstract only, so its cell stays empty in the GDS.
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --top rfc_bank --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram*' \
+		--output $@ > $(BANK_DIR)/gds.log 2>&1 || { tail -20 $(BANK_DIR)/gds.log; exit 1; }
+
+$(BANK_FINAL)/views_%.fingerprint: $(BANK_DIR)/final.odb $(BANK_DIR)/views.sdc flow/rfc_bank.final_views.tcl \
+		flow/libraries.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $*)
+$(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
+	$(call layout,flow/rfc_bank.final_views.tcl,$(BANK_DIR),final_views_$*,CORNER=$*)
 
 # TOP
 # The top takes the placed partition as a black box, by its abstract and its slow view.
@@ -86,8 +132,9 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.fingerprint
 	$(call layout,flow/nordend_rfc.place.tcl,$(TOP_DIR),place,$(TOP_BLOCKS))
 
 # FLOORPLAN CHECK
-floorplan-check: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
-	python3 scripts/check_floorplan.py rfc_bank --def $(BANK_DIR)/place.def \
+# The partition is checked routed, where its utilization binds.
+floorplan-check: $(BANK_DIR)/final.def $(TOP_DIR)/place.odb
+	python3 scripts/check_floorplan.py rfc_bank --def $(BANK_DIR)/final.def \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 	python3 scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/place.def \

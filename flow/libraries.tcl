@@ -12,19 +12,25 @@ foreach abstract [split $::env(BLOCK_LEFS)] {
 }
 
 # LIBERTY
-# One corner a session: SS for placement, and each of SS, TT and FF for the timing views.
+# One corner a session (CORNER): SS for placement, and each of SS, TT and FF for the timing views.
+# The partition's clock tree and routing stages repair at SS and FF together (CORNERS).
 set corner $::env(CORNER)
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} { define_corners {*}$corners }
 set library_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+foreach library_corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$scene $library_dir/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$scene [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]] 0]
+        }
     }
-}
-read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-read_liberty $library_dir/fakeram_256x128.lib
-foreach view [split $::env(BLOCK_LIBS)] {
-    if {$view ne ""} { read_liberty $view }
+    read_liberty {*}$scene $library_dir/asap7sc7p5t_INVBUF_RVT_${library_corner}_nldm_220122.lib.gz
+    read_liberty {*}$scene $library_dir/fakeram_256x128.lib
+    foreach view [split $::env(BLOCK_LIBS)] {
+        if {$view ne ""} { read_liberty {*}$scene $view }
+    }
 }
 
 # CELLS

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/regions.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_verilog $::env(NETLIST)
@@ -145,15 +146,25 @@ close $bumps
 
 # PINS
 # Fetch ports on the west and writeback ports on the east, both within the band's span, with
-# each fetch port's bits together; AXI on the north, and ring, scan, clocks and resets on the
+# each fetch port's data bits together; AXI on the north, and ring, scan, clocks and resets on the
 # south, where the wires cross the partitions on M7. Grouped writeback ports found no run of
 # free slots on one layer at the east edge, so place_pins orders them freely there.
 set band_bottom [expr {$margin + $partition_height + 1.0}]
 set band_top [expr {$upper_y - 1.0}]
 set west_region left:$band_bottom-$band_top
 set east_region right:$band_bottom-$band_top
+
+# The handshake pins of all fetch ports stand together at the middle of the west edge, next to
+# the request registers and arbiters, since fetch_ready is combinational from them.
+set handshake_middle [expr {($band_bottom + $band_top) / 2}]
+set handshake_span 4.0
+set handshake_ports {}
+for {set port 0} {$port < 8} {incr port} { lappend handshake_ports "fetch_valid\[$port\]" "fetch_ready\[$port\]" }
+set_io_pin_constraint -pin_names $handshake_ports \
+    -region left:[expr {$handshake_middle - $handshake_span}]-[expr {$handshake_middle + $handshake_span}]
+
 for {set port 0} {$port < 8} {incr port} {
-    set names [list "fetch_valid\[$port\]" "fetch_ready\[$port\]" "fetch_rvalid\[$port\]"]
+    set names [list "fetch_rvalid\[$port\]"]
     for {set bit [expr {40 * $port}]} {$bit < 40 * $port + 40} {incr bit} { lappend names "fetch_req\[$bit\]" }
     for {set bit [expr {320 * $port}]} {$bit < 320 * $port + 320} {incr bit} { lappend names "fetch_rdata\[$bit\]" }
     set_io_pin_constraint -pin_names $names -region $west_region
@@ -172,12 +183,67 @@ foreach term [$block getBTerms] {
     if {[string match axi_* $name]} { lappend north_ports $name }
     if {[regexp {^(ring_|scan_|clk$|rst_n$)} $name]} { lappend south_ports $name }
 }
-set_io_pin_constraint -pin_names $north_ports -region top:*
+
+# The AXI pins stand over the third column, where the fill, drain and AXI logic is placed, so
+# that their wires come straight down on M7 and add nothing to the band's cuts.
+set memory_west [expr {$margin + 2 * $column_pitch - $channel / 2}]
+set memory_east [expr {$memory_west + $column_pitch}]
+set_io_pin_constraint -pin_names $north_ports -region top:$memory_west-$memory_east
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops scan_en
+
+# REGIONS
+# The top's logic is held to its part of the band, so that no wire crosses a column's cut that
+# need not: the fetch hub at the west end, the fill, drain merge and AXI writer with the top's
+# registers over the third column, and the writeback hub at the east end. Each bank's band
+# stages stand in a strip along the band's edge in front of its pins, but for the second return
+# stage, which the placer puts on the way to the hub; those of the first column's banks stay
+# with the hub. The top's reset register stands with the fetch hub too, because fetch_ready
+# follows it within the cycle.
+set band_lower [expr {$margin + $partition_height}]
+set band_upper $upper_y
+set stage_depth 16.2
+set hub_bottom [expr {$band_lower + $stage_depth}]
+set hub_top [expr {$band_upper - $stage_depth}]
+set fetch_east [expr {$margin + $column_pitch - $channel / 2}]
+
+# The registers that the AXI read data and responses land in share the strip in front of bank 5,
+# right below the AXI pins, so that the wires down from the north edge end at them.
+set capture_registers {}
+foreach cell [get_fanout -from [get_ports {axi_rdata* axi_rresp* axi_rlast axi_bresp*}] -endpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    if {$name ne ""} { lappend capture_registers [regsub -all {[][]} [string map {\\ {}} $name] ?] }
+}
+
+set regions [list \
+    fetch_hub [list 0 $hub_bottom $fetch_east $hub_top] \
+        {u_fetch_hub.* gen_band?0?.u_return_stage_far.* gen_band?1?.u_return_stage_far.* u_reset_tree.top_rst_n*} \
+    memory_hub [list $memory_west $hub_bottom $memory_east $hub_top] \
+        {u_memory_hub.u_fill.* u_memory_hub.u_merge.* u_memory_hub.u_writer.* u_top_regs.* u_ring_node.*} \
+    writeback_hub [list $memory_east $hub_bottom $die_width $hub_top] {u_memory_hub.u_writeback.*}]
+for {set bank 0} {$bank < 8} {incr bank} {
+    set x [expr {$margin + ($bank / 2) * $column_pitch}]
+    if {$bank % 2} {
+        set box [list $x $hub_top [expr {$x + $partition_width}] $band_upper]
+    } else {
+        set box [list $x $band_lower [expr {$x + $partition_width}] $hub_bottom]
+    }
+    set stages {}
+    foreach stage {fetch_stage fill_stage writeback_stage credit_stage drain_stage return_stage_near} {
+        lappend stages "gen_band?$bank?.u_$stage.*"
+    }
+    if {$bank == 5} { lappend stages {*}$capture_registers }
+    lappend regions band_$bank $box $stages
+}
+
+# The hubs take their gates first, and the band stages then take what is left beside them,
+# such as the inverters between a stage and its partition's pins.
+create_placement_regions $regions
+join_regions_by_connection {fetch_hub memory_hub writeback_hub}
+join_regions_by_connection [lmap {name box patterns} $regions { set name }]
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

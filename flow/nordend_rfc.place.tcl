@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/regions.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/floorplan.odb
@@ -18,11 +19,49 @@ set density 0.60
 global_placement -skip_io -density $density
 
 # SCAN CHAINS
-# The top's own flops follow the last partition on each chain, ahead of the scan output.
-stitch_scan_chains clk {0 1 2 3} 0.54 1
-stitch_scan_chains ring_clk {4} 0.54 1
+# The top's own flops follow the last partition on each chain, ahead of the scan output. Each
+# chain crosses the band's cuts (the channels' and the keep-out's middles) once.
+set block [ord::get_db_block]
+set column_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend column_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set column_edges [lsort -unique -integer -index 0 $column_edges]
+set cuts {}
+foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
+    lappend cuts [ord::dbu_to_microns [expr {([lindex $left 1] + [lindex $right 0]) / 2}]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend cuts [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+puts "scan: cuts at [lsort -real $cuts]"
+stitch_scan_chains clk {0 1 2 3} 0.54 1 [lsort -real $cuts]
+stitch_scan_chains ring_clk {4} 0.54 1 [lsort -real $cuts]
 
-global_placement -timing_driven -density $density
+# Cells that repair adds within the placer would join no region, so the placer only weights nets
+# here, and repair follows once the regions are gone.
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+remove_placement_regions
+
+# FETCH READY
+# fetch_ready is the one output that logic drives, from the request registers through the bank
+# arbiters, and the plan allows SLVT on that path. Its gates take their SLVT twins before repair.
+set swapped 0
+foreach cell [get_fanin -to [get_ports fetch_ready*] -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} continue
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master ne "NULL"} {
+        $inst swapMaster $twin_master
+        incr swapped
+    }
+}
+puts "fetch_ready: $swapped gates to SLVT"
 
 # REPAIR
 estimate_parasitics -placement
@@ -35,17 +74,33 @@ improve_placement
 # The AXI and ring wires cross a partition row on M7, where no repeater can stand, and the
 # placement estimate prices them at the mean layer's resistance, near three times M7's. A global
 # route gives every net its layers, and a second repair works on those wires. The routes are
-# only an estimate here; the routing stage makes its own.
+# only an estimate here; the routing stage makes its own. The repair's edits are routed again
+# before the reports, or their nets would be priced at the mean layer once more.
 global_route -allow_congestion
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0
 detailed_placement
+global_route -end_incremental
 check_placement
 
 # REPORTS
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/place.setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build_dir/place.hold.rpt
+set ports_report $build_dir/place.ports.rpt
+close [open $ports_report w]
+foreach {direction label ports} {
+    to fetch_ready fetch_ready* to fetch_rdata fetch_rdata* to wb_ready wb_ready*
+    to axi {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_arvalid axi_araddr* axi_bready axi_rready}
+    from fetch {fetch_valid* fetch_req*} from wb {wb_valid* wb_data*}
+    from axi {axi_awready axi_wready axi_arready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp* axi_rlast}
+} {
+    set out [open $ports_report a]
+    puts $out "\n$direction $label"
+    close $out
+    report_checks -path_delay max -$direction [get_ports $ports] -format end -group_path_count 3 >> $ports_report
+}
 report_wns > $build_dir/place.summary.rpt
 report_tns >> $build_dir/place.summary.rpt
 report_design_area >> $build_dir/place.summary.rpt

@@ -9,7 +9,9 @@ source $platform/setRC.tcl
 
 # AREA FROM THE SYNTHESIS
 # Cells count with DFFHQN already swapped for SDFH, with about five hold buffers for each
-# SRAM input (their pins want 50 ps of hold at every corner) and with room for repair.
+# SRAM input (their pins want 50 ps of hold at every corner) and with room for the clock tree,
+# repair and the hold buffers of the scan links at the fast corner, which took 10 % of the
+# placed cells up to routing.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +49,9 @@ set halo 2.16
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set column_gap 0.048
+# The two macros of a column each move up to one M4 pitch onto the track grid, so the gap between
+# them leaves room for that and for the spacing of their wide M4 obstructions.
+set column_gap 0.192
 set blocked_area [expr {2 * ($macro_width + $halo) * (2 * $macro_height + $column_gap + $halo)}]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area_per_height [expr {4 * [$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu) / $row_height}]
@@ -115,12 +119,23 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # PINS
-# Every signal pin sits on the band edge, north in the unmirrored partition.
-set signal_ports {}
+# Every signal pin sits on the band edge, north in the unmirrored partition. The fetch hub stands
+# at the band's west end and the fill, writeback and drain logic further east, so the fetch pins
+# take the west part of the edge and all others the east part. Each column's return then leaves
+# on the hub's side, and its memory traffic on the other.
+set fetch_edge 38.0
+set fetch_ports {}
+set other_ports {}
 foreach term [$block getBTerms] {
-    if {[$term getSigType] eq "SIGNAL"} { lappend signal_ports [$term getName] }
+    if {[$term getSigType] ne "SIGNAL"} continue
+    if {[string match fetch_* [$term getName]]} {
+        lappend fetch_ports [$term getName]
+    } else {
+        lappend other_ports [$term getName]
+    }
 }
-set_io_pin_constraint -pin_names $signal_ports -region top:*
+set_io_pin_constraint -pin_names $fetch_ports -region top:0-$fetch_edge
+set_io_pin_constraint -pin_names $other_ports -region top:$fetch_edge-$core_width
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
 
 # SCAN FLOPS

@@ -30,8 +30,10 @@ proc swap_scan_flops {enable_port} {
 # the edge of its scan output and back along the east half, in bands of two rows, so that it
 # ends near that edge.
 # With after_blocks set, a chain starts from the net on its scan output port, which the last
-# hardened partition drives, instead of from the scan input port.
-proc stitch_scan_chains {clock chain_bits {band_height 0.54} {after_blocks 0}} {
+# hardened partition drives, instead of from the scan input port. Given cuts (x in microns), each
+# half of a chain finishes the part of its slice between two cuts before it crosses the next, so
+# that it crosses each cut once.
+proc stitch_scan_chains {clock chain_bits {band_height 0.54} {after_blocks 0} {cuts {}}} {
     set block [ord::get_db_block]
     set flops {}
     foreach register [all_registers -clock $clock -cells] {
@@ -59,7 +61,11 @@ proc stitch_scan_chains {clock chain_bits {band_height 0.54} {after_blocks 0}} {
                 lassign $entry flop x y
                 set band [expr {int($y / [ord::microns_to_dbu $band_height])}]
                 set along [expr {$band % 2 ? -$x : $x}]
-                lappend keyed [list $flop $band $along]
+                set span 0
+                foreach cut $cuts {
+                    if {$x > [ord::microns_to_dbu $cut]} { incr span }
+                }
+                lappend keyed [list $flop $band $along $span]
             }
             set keyed [lsort -integer -index 2 $keyed]
             if {$direction eq "down"} {
@@ -67,6 +73,7 @@ proc stitch_scan_chains {clock chain_bits {band_height 0.54} {after_blocks 0}} {
             } else {
                 set keyed [lsort -integer -increasing -index 1 $keyed]
             }
+            set keyed [lsort -integer -increasing -index 3 $keyed]
             lappend order {*}[lmap entry $keyed { lindex $entry 0 }]
         }
 

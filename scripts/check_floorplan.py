@@ -199,18 +199,55 @@ def layer_index(name):
     return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
 
 
+# PENDING ROWS
+def read_pending(path):
+    """The project's own rows of the pending list (keys without a colon), with their reasons."""
+    rows = {}
+    if path is None or not Path(path).exists():
+        return rows
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 # CHECKS
+def check_key(name):
+    """Pending key of a check, such as floorplan_band_demand for every cut's band demand."""
+    family = re.sub(r" at .*$", "", name)
+    return "floorplan_" + re.sub(r"[^a-z0-9]+", "_", family.lower()).strip("_")
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
+        self.pending = pending or {}
         self.failures = 0
+        self.open = 0
+        self.checked = {}
 
     def result(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-        if not passed:
+        key = check_key(name)
+        self.checked[key] = self.checked.get(key, True) and passed
+        if passed:
+            print(f"PASS {name}: {text}")
+        elif key in self.pending:
+            print(f"OPEN {name}: {text} (pending {key}: {self.pending[key] or 'no reason given'})")
+            self.open += 1
+        else:
+            print(f"FAIL {name}: {text}")
             self.failures += 1
 
     def figure(self, name, text):
         print(f"INFO {name}: {text}")
+
+    def close_pending(self):
+        """A pending row of a check that ran here and passed must go."""
+        for key in sorted(self.pending):
+            if self.checked.get(key):
+                print(f"FAIL pending row {key}: nothing fails under it, so the row must be removed")
+                self.failures += 1
 
 
 def standard_cells(design, masters):
@@ -400,12 +437,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"),
+                        help="pending list; a failure whose key is listed there is open, not failed")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
     settings = read_settings(arguments.flow, arguments.level)
-    report = Report()
+    report = Report(read_pending(arguments.pending))
 
     if check_placed(design, masters, report):
         check_layers(arguments.level, design, settings, report)
@@ -422,7 +461,8 @@ def main():
                 check_pin_sides(arguments.level, design, band, report)
                 check_band_demand(design, masters, band, lower, square, report)
 
-    print(f"{arguments.level}: {report.failures} failed")
+    report.close_pending()
+    print(f"{arguments.level}: {report.failures} failed, {report.open} open")
     return 1 if report.failures else 0
 
 

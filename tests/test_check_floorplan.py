@@ -1,4 +1,6 @@
 import filecmp
+import importlib.util
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -7,17 +9,25 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "floorplan"
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 
+SPEC = importlib.util.spec_from_file_location("check_floorplan", CHECK)
+check_floorplan = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(check_floorplan)
 
-def run_check(level, def_name, flow):
+
+def run_check(level, def_name, flow, pending=os.devnull):
     result = subprocess.run(
         [sys.executable, str(CHECK), level, "--def", str(CASES / def_name), "--lef", str(CASES / "cells.lef"),
-         "--flow", str(CASES / flow)],
+         "--flow", str(CASES / flow), "--pending", str(pending)],
         capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout
 
 
+def checks_marked(output, mark):
+    return {line.split(":")[0][len(mark) + 1:] for line in output.splitlines() if line.startswith(mark + " ")}
+
+
 def failed_checks(output):
-    return {line.split(":")[0][len("FAIL "):] for line in output.splitlines() if line.startswith("FAIL ")}
+    return checks_marked(output, "FAIL")
 
 
 def test_cases_match_their_generator(tmp_path):
@@ -48,3 +58,35 @@ def test_bad_top_fails():
     assert {"channels", "keep-out routing blockage", "keep-out cells", "pin sides"} <= failures
     assert any(name.startswith("band demand") for name in failures)
     assert "keep-out blockage" not in failures
+
+
+def test_pending_rows_open_every_listed_failure(tmp_path):
+    code, output = run_check("nordend_rfc", "bad_top.def", "good_flow")
+    failures = failed_checks(output)
+    pending = tmp_path / "pending"
+    rows = sorted({check_floorplan.check_key(name) for name in failures})
+    pending.write_text("nordend_rfc:slack  a sign-off row, which the check passes over\n"
+                       + "".join(f"{key}  listed by the test\n" for key in rows))
+    code, output = run_check("nordend_rfc", "bad_top.def", "good_flow", pending)
+    assert code == 0, output
+    assert not failed_checks(output)
+    assert checks_marked(output, "OPEN") == failures
+
+
+def test_pending_rows_leave_other_failures(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan_band_demand  listed by the test\n")
+    code, output = run_check("nordend_rfc", "bad_top.def", "good_flow", pending)
+    assert code == 1, output
+    assert all(name.startswith("band demand") for name in checks_marked(output, "OPEN"))
+    assert checks_marked(output, "OPEN")
+    assert not any(name.startswith("band demand") for name in failed_checks(output))
+    assert "channels" in failed_checks(output)
+
+
+def test_pending_row_without_failure_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan_pin_sides  listed by the test\nfloorplan_band_demand  not checked at this level\n")
+    code, output = run_check("rfc_bank", "good_bank.def", "good_flow", pending)
+    assert code == 1, output
+    assert failed_checks(output) == {"pending row floorplan_pin_sides"}

@@ -1,0 +1,79 @@
+source flow/libraries.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/rfc_bank.func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+
+# GLOBAL ROUTE
+# Routing stops here on any overflow, which is judged before detailed routing starts.
+# The repairs' edits are routed again before the reports, so that no net is priced without a route.
+global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/groute.congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/groute.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/groute.hold.rpt
+report_wns > $build_dir/groute.summary.rpt
+report_tns >> $build_dir/groute.summary.rpt
+report_worst_slack -min >> $build_dir/groute.summary.rpt
+report_design_area >> $build_dir/groute.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/groute.summary.rpt
+write_db $build_dir/groute.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+check_antennas -report_file $build_dir/route.antenna.rpt
+
+# FILL
+# Decaps and fillers of both flavours close the gaps beside the cells.
+set fillers {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+global_connect
+check_placement
+drt::check_drc -output_file $build_dir/final.drc.rpt
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $build_dir/final.v
+
+# ABSTRACT
+# Each layer in use is closed over the whole partition, so the top routes across it on M7 only.
+write_abstract_lef -bloat_occupied_layers $build_dir/final/rfc_bank.lef
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/final.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/final.hold.rpt
+report_clock_skew > $build_dir/final.summary.rpt
+report_wns >> $build_dir/final.summary.rpt
+report_tns >> $build_dir/final.summary.rpt
+report_worst_slack -min >> $build_dir/final.summary.rpt
+report_design_area >> $build_dir/final.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final.summary.rpt

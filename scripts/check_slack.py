@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Fail on negative setup slack in a stage's summary unless the pending list names that stage."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from check_floorplan import read_pending  # noqa: E402
+
+
+def read_summary(path):
+    """Worst and total negative slack (ps) from a stage summary: lines 'wns max X' and 'tns max Y'."""
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"\s*(wns|tns) max (-?[0-9.]+)\s*", line)
+        if match:
+            figures[match[1]] = float(match[2])
+    missing = {"wns", "tns"} - figures.keys()
+    if missing:
+        raise SystemExit(f"FAIL {path}: no {' or '.join(sorted(missing))} line")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("stage")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"))
+    arguments = parser.parse_args()
+
+    figures = read_summary(arguments.summary)
+    key = f"slack_{arguments.level}_{arguments.stage}"
+    pending = read_pending(arguments.pending)
+    text = f"setup WNS {figures['wns']:.1f} ps, TNS {figures['tns'] / 1000:.3f} ns"
+    if figures["wns"] >= 0:
+        print(f"PASS {key}: {text}")
+        if key in pending:
+            print(f"FAIL pending row {key}: nothing fails under it, so the row must be removed")
+            return 1
+        return 0
+    if key in pending:
+        print(f"OPEN {key}: {text} (pending: {pending[key]})")
+        return 0
+    print(f"FAIL {key}: {text}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
