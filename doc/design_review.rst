@@ -148,8 +148,8 @@ named by their ``+test`` name.
      - Two drain bases. A frame bit is captured at the handshake, compared in the
        packer and the merge, and selects the base. ``DRAIN_STATUS`` gives blocks
        in flight per frame and the last BRESP.
-     - ``axi`` (frame switch with halves waiting, status polled to 0, error
-       responses)
+     - ``writeback`` (drain frame switched with blocks in flight, drained
+       status polled until every block has its write response)
    * - S3
      - Rows 0 to 15 of a frame were never loaded but counted as readable, so a
        fetch returned old SRAM contents as valid pixels. No restart for a new
@@ -176,3 +176,7 @@ named by their ``+test`` name.
      - 24 credits and packer entries a bank against a loop of 13 cycles plus the
        wait for the second half.
      - ``workload`` (four ports on distinct banks sending full words)
+
+Where a row names the final netlist, flat timing or a signed-off figure, that run
+is part of the full sign-off and has not been made yet. The bench runs named
+above pass on the RTL.
