@@ -1,6 +1,6 @@
 # Bench runs in the simulator (poppy) and in Verilator, one target for each run and one for all
 
-SIM_RUNS := workload latency conflicts band writeback axi ring reset_core reset_ring reset_both
+SIM_RUNS := workload latency conflicts band writeback axi ring reset_core reset_ring reset_both packer
 SIM_BUILD := build/tb
 SIM_PERIOD_NS := 0.6734
 SIM_SEED := 1
