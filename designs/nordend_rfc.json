@@ -78,7 +78,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=packer"
     ],
     "timescale": "1ns/1ps"
   },

@@ -369,7 +369,11 @@ takes a half word. Each of its 24 entries holds frame, row, word column, half
   other half) forms a full word. If several entries could pair, which one pairs
   is free.
 * An entry that has waited ``FLUSH_TIMEOUT`` cycles (8 bits, reset value 32)
-  leaves alone as a half word with one valid half.
+  leaves alone as a half word with one valid half. A partner that reaches the
+  bank's input register at most ``FLUSH_TIMEOUT`` + 1 cycles after the first
+  half pairs with it, and a later one does not. Both blocks of a word take the
+  same path through the crossbar and the encoder, so when neither waits for a
+  credit or for another port the gap is the same at the writeback port.
 * At most one word leaves a cycle into the drain buffer. Which ready word leaves
   first is free, but none is passed over for ever.
 

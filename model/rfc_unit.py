@@ -248,6 +248,10 @@ class Unit:
         return fetch_return(word), False
 
     # Writeback and drain
+    def pairs_in_packer(self, gap):
+        """Whether a half pairs with a partner that reaches the bank gap cycles after it."""
+        return gap <= self.registers[REG_FLUSH_TIMEOUT] + 1
+
     def extend_row(self, row6):
         window = self.drain_window()
         return (window + ((row6 - window) % 64)) % 1024

@@ -328,6 +328,14 @@ module nordend_rfc_tb;
   bit  w_was_waiting;
   bit  ar_was_waiting;
 
+  // Packer pairing, word by word
+  bit  wb_log_enable = 1'b0;
+  longint wb_log [logic [15:0]];         // handshake cycle by row6 and block column
+  int  word_full [logic [39:0]];         // writes of a word with both halves
+  int  word_lone [logic [39:0]];         // writes of a word with one half
+  int  halves_model [8];                 // lone halves the pairing rule predicts, per bank
+  longint wb_port_handshakes [4] = '{0, 0, 0, 0};
+
   // Counter history
   int unsigned count_now [COUNTERS];
   int unsigned history [HISTORY][COUNTERS];
@@ -596,10 +604,15 @@ module nordend_rfc_tb;
       end
     end
     for (int word = 0; word < 2; word++) begin
+      slot = address + 40'(16 * word);
       if (lane_valid[2*word] != lane_valid[2*word + 1]) begin
         // Bases and pitch are multiples of 512 bytes, so address bits [6:4] give the bank
-        slot = address + 40'(16 * word);
         count_now[C_W_HALVES + int'(slot[6:4])]++;
+        if (word_lone.exists(slot)) word_lone[slot]++;
+        else word_lone[slot] = 1;
+      end else if (lane_valid[2*word]) begin
+        if (word_full.exists(slot)) word_full[slot]++;
+        else word_full[slot] = 1;
       end
     end
     b_expect.push_back({13'(frame_blocks[1]), 13'(frame_blocks[0])});
@@ -871,6 +884,8 @@ module nordend_rfc_tb;
       for (int port = 0; port < 4; port++) begin
         if (wb_valid[port] && wb_ready[port] === 1'b1) begin
           accept_block(wb_data[176*port +: 176]);
+          if (wb_log_enable) wb_log[wb_data[176*port + 160 +: 16]] = cycle;
+          wb_port_handshakes[port]++;
           if (wb_plan[port].size() > 0) void'(wb_plan[port].pop_front());
           if (first_wb_handshake[port] < 0) first_wb_handshake[port] = cycle;
         end else if (wb_valid[port]) begin
@@ -2049,6 +2064,25 @@ module nordend_rfc_tb;
     end
     read_check(0, REG_FLUSH_TIMEOUT, 32'd32, "FLUSH_TIMEOUT after packets to unknown hops");
 
+    step("packets already done pass every node unchanged");
+    for (int hop = 0; hop < 16; hop++) begin
+      logic [7:0] header;
+      logic [31:0] data;
+      logic [47:0] reply;
+      header = {2'b00, 1'b1, 1'(hop % 2), 4'(hop)};
+      data = 32'(tb_next(test_state));
+      while (ring_lock) @(posedge ring_clk);
+      ring_lock = 1'b1;
+      u_ring.transfer(header, (hop % 2) ? REG_FLUSH_TIMEOUT : REG_FLUSH_COUNT, data, reply, received);
+      ring_lock = 1'b0;
+      if (!received) fail($sformatf("done packet with hop %0d did not leave the ring", hop));
+      else if (reply !== {data, (hop % 2) ? REG_FLUSH_TIMEOUT : REG_FLUSH_COUNT, header}) begin
+        fail($sformatf("done packet %h %h %h came back as %h", header, (hop % 2) ? REG_FLUSH_TIMEOUT : REG_FLUSH_COUNT,
+                       data, reply));
+      end
+    end
+    read_check(0, REG_FLUSH_TIMEOUT, 32'd32, "FLUSH_TIMEOUT after done packets");
+
     step("counters read under traffic");
     ring_write(0, REG_FRAME_ROWS, 32'd0);
     wait_fill_idle(4000);
@@ -2297,6 +2331,30 @@ module nordend_rfc_tb;
     read_band_status(value);
     stop_traffic();
     check_top_counters();
+
+    // Bank 0's crossing runs from about ring cycle 14 to 24 after the first byte
+    step("ring reset at each ring cycle of a bank register read");
+    outcome = "";
+    for (int offset = 8; offset < 32; offset++) begin
+      logic [47:0] reply;
+      bit received;
+      fork
+        u_ring.transfer({2'b00, 1'b0, 1'b0, 4'd1}, REG_FETCH_COUNT, 32'd0, reply, received);
+        begin
+          wait (u_ring.sending == 1'b1);
+          repeat (offset) @(negedge ring_clk);
+          ring_reset(8);
+        end
+      join
+      wait_ring_ready();
+      if (received && reply[47:16] !== count_now[C_FETCH_GOOD]) begin
+        fail($sformatf("bank 0 FETCH_COUNT read %h across a ring reset, model %h", reply[47:16], count_now[C_FETCH_GOOD]));
+      end
+      outcome = {outcome, received ? "A" : "-"};
+      read_check(1, (offset % 2) ? REG_FETCH_COUNT : REG_ENCODE_COUNT,
+                 (offset % 2) ? count_now[C_FETCH_GOOD] : count_now[C_ENCODED], "bank 0 counter after a ring reset in a read");
+    end
+    $display("ring reset sweep, bank 0 read over ring offsets 8..31 from the first byte: %s", outcome);
   endtask
 
   task automatic test_reset_both();
@@ -2330,6 +2388,242 @@ module nordend_rfc_tb;
     end
     sweep_core_reset(1'b1, CORE_OFFSETS);
     check_memory_image();
+  endtask
+
+  // RUN: PACKER
+  function automatic logic [39:0] word_address(input int row6, input int word_column);
+    return {drain_base[0], 9'd0} + 40'(row6) * pitch_bytes() + 40'(16 * word_column);
+  endfunction
+
+  // Word i of bank b is word column 8i + b. Its first half is the even block for even i.
+  function automatic int first_column(input int bank, input int index);
+    return 2 * (8 * index + bank) + index % 2;
+  endfunction
+
+  function automatic int partner_column(input int bank, input int index);
+    return 2 * (8 * index + bank) + 1 - index % 2;
+  endfunction
+
+  // Compares every word of a round with the pairing rule: a partner that reaches the bank at most
+  // FLUSH_TIMEOUT + 1 cycles after the first half pairs with it, a later one finds it gone.
+  task automatic check_pairing(input int timeout, input int count, input int first_bank, input int row6,
+                               input string name);
+    logic [15:0] first_key;
+    logic [15:0] partner_key;
+    logic [39:0] address;
+    longint gap;
+    bit pair;
+    int full;
+    int lone;
+    int paired_count;
+    int flushed_count;
+    paired_count = 0;
+    flushed_count = 0;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < count; index++) begin
+        first_key = {6'(row6), 10'(first_column(first_bank + port, index))};
+        partner_key = {6'(row6), 10'(partner_column(first_bank + port, index))};
+        if (!wb_log.exists(first_key) || !wb_log.exists(partner_key)) begin
+          fail($sformatf("%s: bank %0d word %0d was not handshaken", name, first_bank + port, index));
+          continue;
+        end
+        gap = wb_log[partner_key] - wb_log[first_key];
+        pair = gap <= longint'(timeout) + 1;
+        address = word_address(row6, 8 * index + first_bank + port);
+        full = word_full.exists(address) ? word_full[address] : 0;
+        lone = word_lone.exists(address) ? word_lone[address] : 0;
+        if (pair && (full != 1 || lone != 0)) begin
+          fail($sformatf("%s: bank %0d word %0d, partner %0d cycles after its half with FLUSH_TIMEOUT %0d, left as %0d full and %0d half writes instead of one full",
+                         name, first_bank + port, index, gap, timeout, full, lone));
+        end
+        if (!pair && (full != 0 || lone != 2)) begin
+          fail($sformatf("%s: bank %0d word %0d, partner %0d cycles after its half with FLUSH_TIMEOUT %0d, left as %0d full and %0d half writes instead of two halves",
+                         name, first_bank + port, index, gap, timeout, full, lone));
+        end
+        if (pair) paired_count++;
+        else flushed_count++;
+        if (!pair) halves_model[first_bank + port] += 2;
+      end
+    end
+    $display("%s: %0d words paired, %0d flushed", name, paired_count, flushed_count);
+  endtask
+
+  task automatic clear_pairing_log();
+    wb_log.delete();
+    word_full.delete();
+    word_lone.delete();
+  endtask
+
+  // Each port sends count first halves to its bank, spacing cycles apart, and every partner exactly
+  // gap cycles after its half. The spacing keeps halves and partners out of each other's cycles.
+  task automatic pair_round(input int timeout, input int gap, input int count, input int first_bank, input int row6);
+    int spacing;
+    int last;
+    int index;
+    string name;
+    spacing = 1;
+    if (gap < count) begin
+      spacing = 2;
+      while (gap % spacing == 0) spacing++;
+    end
+    last = spacing * (count - 1) + gap;
+    clear_pairing_log();
+    wb_log_enable = 1'b1;
+    for (int offset = 0; offset <= last; offset++) begin
+      @(posedge clk);
+      for (int port = 0; port < 4; port++) begin
+        if (offset % spacing == 0 && offset / spacing < count) begin
+          index = offset / spacing;
+          plan_block(port, row6, first_column(first_bank + port, index));
+        end
+        if (offset >= gap && (offset - gap) % spacing == 0 && (offset - gap) / spacing < count) begin
+          index = (offset - gap) / spacing;
+          plan_block(port, row6, partner_column(first_bank + port, index));
+        end
+      end
+    end
+    wait_drained(4000);
+    wb_log_enable = 1'b0;
+    name = $sformatf("pairing, FLUSH_TIMEOUT %0d, gap %0d, banks %0d to %0d", timeout, gap, first_bank, first_bank + 3);
+    check_pairing(timeout, count, first_bank, row6, name);
+  endtask
+
+  // First halves fill most of the packer, then the partners come in another order, as fast as the
+  // credits allow, so that pairs form in the cycles next to each other in every entry.
+  task automatic crowd_round(input int count, input int order, input int first_bank, input int row6);
+    int arrival [$];
+    int pick;
+    int held;
+    clear_pairing_log();
+    wb_log_enable = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < count; index++) plan_block(port, row6, first_column(first_bank + port, index));
+    end
+    wait_wb_plans(500);
+    repeat (20) @(posedge clk);
+    for (int port = 0; port < 4; port++) begin
+      arrival.delete();
+      for (int index = 0; index < count; index++) arrival.push_back(index);
+      if (order == 0) begin
+        arrival.reverse();
+      end else if (order == 1) begin
+        for (int index = count - 1; index > 0; index--) begin
+          pick = int'(tb_below(test_state, index + 1));
+          held = arrival[index];
+          arrival[index] = arrival[pick];
+          arrival[pick] = held;
+        end
+      end else begin
+        arrival.delete();
+        for (int index = 1; index < count; index += 2) arrival.push_back(index);
+        for (int index = 0; index < count; index += 2) arrival.push_back(index);
+      end
+      foreach (arrival[position]) plan_block(port, row6, partner_column(first_bank + port, arrival[position]));
+    end
+    wait_drained(4000);
+    wb_log_enable = 1'b0;
+    check_pairing(255, count, first_bank, row6, $sformatf("crowded packer, %0d halves waiting, order %0d, banks %0d to %0d",
+                                                           count, order, first_bank, first_bank + 3));
+  endtask
+
+  // The four ports send words to one bank at once, so its round-robin arbiter gives every port the same
+  // share. The bank drains slowly and runs out of credits, so which halves pair is not checked here.
+  task automatic shared_bank_round(input int bank, input int row6);
+    longint taken_before [4];
+    longint share [4];
+    longint least;
+    longint most;
+    bit all_busy;
+    int unsigned halves_before;
+    halves_before = count_now[C_W_HALVES + bank];
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 8; index++) plan_word(port, row6, 8 * (4 * index + port) + bank);
+    end
+    repeat (8) @(posedge clk);
+    for (int port = 0; port < 4; port++) taken_before[port] = wb_port_handshakes[port];
+    forever begin
+      all_busy = 1'b1;
+      for (int port = 0; port < 4; port++) if (wb_plan[port].size() == 0) all_busy = 1'b0;
+      if (!all_busy) break;
+      @(posedge clk);
+    end
+    least = 1000000;
+    most = 0;
+    for (int port = 0; port < 4; port++) begin
+      share[port] = wb_port_handshakes[port] - taken_before[port];
+      if (share[port] < least) least = share[port];
+      if (share[port] > most) most = share[port];
+    end
+    if (most - least > 2) begin
+      fail($sformatf("bank %0d shared by four writeback ports: %0d, %0d, %0d and %0d blocks taken", bank, share[0], share[1],
+                     share[2], share[3]));
+    end
+    wait_drained(3000);
+    halves_model[bank] += count_now[C_W_HALVES + bank] - halves_before;
+  endtask
+
+  task automatic test_packer();
+    int row6;
+    int timeouts [5] = '{6, 12, 20, 40, 100};
+    start_unit();
+    program_drain(31'h1000, 31'h2000, 0, 1'b0);
+    program_fill(31'h100, 16'd15, 6);
+    set_wb_enable(1'b1);
+    for (int bank = 0; bank < 8; bank++) halves_model[bank] = 0;
+
+    step("counters of six loaded rows, past the first counter segment");
+    wait_loaded(6, 6000);
+    wait_fill_idle(2000);
+    repeat (20) @(posedge clk);
+    for (int bank = 0; bank < 8; bank++) check_bank_counters(bank, 1'b1);
+
+    step("partners just inside and just outside FLUSH_TIMEOUT");
+    row6 = 0;
+    foreach (timeouts[choice]) begin
+      ring_write(0, REG_FLUSH_TIMEOUT, 32'(timeouts[choice]));
+      repeat (20) @(posedge clk);
+      for (int first_bank = 0; first_bank < 8; first_bank += 4) begin
+        pair_round(timeouts[choice], timeouts[choice] + 1, 10, first_bank, row6);
+        row6++;
+        pair_round(timeouts[choice], timeouts[choice] + 2, 10, first_bank, row6);
+        row6++;
+      end
+      pair_round(timeouts[choice], timeouts[choice] / 2, 10, 0, row6);
+      row6++;
+      pair_round(timeouts[choice], 2 * timeouts[choice] + 5, 10, 4, row6);
+      row6++;
+    end
+
+    step("many halves waiting, partners in another order");
+    ring_write(0, REG_FLUSH_TIMEOUT, 32'd255);
+    repeat (20) @(posedge clk);
+    for (int order = 0; order < 3; order++) begin
+      for (int first_bank = 0; first_bank < 8; first_bank += 4) begin
+        crowd_round(order == 1 ? 20 : 16, order, first_bank, row6);
+        row6++;
+      end
+    end
+    crowd_round(23, 1, 0, row6);
+    row6++;
+
+    step("four writeback ports on one bank");
+    ring_write(0, REG_FLUSH_TIMEOUT, 32'd6);
+    repeat (20) @(posedge clk);
+    for (int bank = 0; bank < 8; bank++) begin
+      shared_bank_round(bank, row6);
+      row6++;
+    end
+
+    settle_all(2000);
+    check_memory_image();
+    check_top_counters();
+    for (int bank = 0; bank < 8; bank++) begin
+      check_bank_counters(bank, 1'b1);
+      if (count_now[C_W_HALVES + bank] != halves_model[bank]) begin
+        fail($sformatf("bank %0d: %0d halves written alone, the pairing rule gives %0d", bank,
+                       count_now[C_W_HALVES + bank], halves_model[bank]));
+      end
+    end
   endtask
 
   // MAIN
@@ -2369,6 +2663,7 @@ module nordend_rfc_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "packer": test_packer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -181,6 +181,15 @@ def test_writeback_row_extension_and_drop():
     assert unit.read_top(rfc_unit.REG_DRAIN_STATUS) == 0
 
 
+@pytest.mark.parametrize("timeout", [0, 6, 32, 255])
+def test_packer_pairing_limit(timeout):
+    unit = rfc_unit.Unit()
+    unit.write_top(rfc_unit.REG_FLUSH_TIMEOUT, timeout)
+    assert unit.pairs_in_packer(1)
+    assert unit.pairs_in_packer(timeout + 1)
+    assert not unit.pairs_in_packer(timeout + 2)
+
+
 def test_ring_packets():
     unit = rfc_unit.Unit()
     assert unit.ring_packet([0x00, 0x00, 0, 0, 0, 0]) == [0x20, 0x00, 0x01, 0x43, 0x46, 0x52]
