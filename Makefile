@@ -1,0 +1,52 @@
+# Nordend-RFC build: tests, layout of both levels, hand-off views and sign-off.
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equivalence.mk
+include tools/sim.mk
+
+.PHONY: test model-test cases stage-slack pictures
+
+# TESTS
+# The bench runs keep going after a failure, so that the closing line counts them all.
+test: model-test
+	@$(MAKE) --no-print-directory -k sim-verilator-all; \
+	passed=$$(grep -lx 'BENCH PASS' $(SIM_RUNS:%=$(SIM_BUILD)/verilator/runs/%.log) 2>/dev/null | wc -l); \
+	echo "bench: $$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(SIM_RUNS)) ]
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+# STAGE SLACK
+# The last stage of each level; a negative figure fails unless signoff/pending lists it.
+LAST_STAGES := rfc_bank:final nordend_rfc:place
+
+stage-slack:
+	@status=0; \
+	for entry in $(LAST_STAGES); do \
+		level=$${entry%%:*}; stage=$${entry##*:}; \
+		$(PYTHON) scripts/check_slack.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt || status=1; \
+	done; \
+	exit $$status
+
+# PICTURES
+# Layout pictures for the run records, drawn by OpenROAD's image writer without a window.
+pictures: $(BUILD_DIR)/pictures/rfc_bank.png $(BUILD_DIR)/pictures/nordend_rfc.png
+
+$(BUILD_DIR)/pictures/rfc_bank.png: $(BANK_DIR)/final.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.3 \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/rfc_bank.log 2>&1
+
+$(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/place.def $(BANK_ABSTRACT) scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(BANK_ABSTRACT) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
+		PICTURE_RESOLUTION=0.6 openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/nordend_rfc.log 2>&1
