@@ -52,7 +52,8 @@ named by their ``+test`` name.
      - Credit counters in the top, 4 fill credits and 24 writeback credits per
        bank. ``axi_rready`` is high only with a credit for both banks of the
        next beat.
-     - ``band`` (fill while one macro is fetched every cycle), ``writeback``
+     - ``band`` (fill while one macro is fetched every cycle), ``packer``
+       (packer filled to 23 waiting halves), ``writeback``
        (unpaired halves until the packer is full)
    * - R5
      - An advance right after the last R beat, while a fill word still waited
@@ -175,7 +176,8 @@ named by their ``+test`` name.
      - moderate
      - 24 credits and packer entries a bank against a loop of 13 cycles plus the
        wait for the second half.
-     - ``workload`` (four ports on distinct banks sending full words)
+     - ``workload`` (four ports on distinct banks sending full words),
+       ``packer`` (pairing limit at five timeouts on every bank)
 
 Where a row names the final netlist, flat timing or a signed-off figure, that run
 is part of the full sign-off and has not been made yet. The bench runs named
