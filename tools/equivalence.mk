@@ -46,9 +46,9 @@ nordend_rfc-equivalence: $(EQUIVALENCE_DIR)/nordend_rfc/result $(EQUIVALENCE_DIR
 	@[ "$$(cat $(EQUIVALENCE_DIR)/nordend_rfc/result)" = 0 ] && [ "$$(cat $(EQUIVALENCE_DIR)/nordend_rfc_synthesis/result)" = 0 ]
 
 # LAYOUT NETLISTS
-# The last database of each level; the routed ones take their place once the flow routes.
-EQUIVALENCE_BANK_DATABASE ?= $(BANK_DIR)/place.odb
-EQUIVALENCE_TOP_DATABASE ?= $(TOP_DIR)/place.odb
+# The last database of each level: the routed one.
+EQUIVALENCE_BANK_DATABASE ?= $(BANK_DIR)/final.odb
+EQUIVALENCE_TOP_DATABASE ?= $(TOP_DIR)/final.odb
 
 $(EQUIVALENCE_DIR)/rfc_bank/layout.v: $(EQUIVALENCE_BANK_DATABASE) flow/write_netlist.tcl flow/libraries.tcl
 	$(call layout,flow/write_netlist.tcl,$(@D),netlist,THREADS=$(EQUIVALENCE_THREADS) DATABASE=$< NETLIST_OUT=$@)
