@@ -21,7 +21,7 @@ endef
 FORCE:
 .PRECIOUS: $(BANK_DIR)/views_%.fingerprint
 
-flow: nordend_rfc-place rfc_bank-views rfc_bank-gds rfc_bank-final-views floorplan-check
+flow: nordend_rfc-gds rfc_bank-views rfc_bank-gds rfc_bank-final-views floorplan-check
 
 # PARTITION
 rfc_bank-synth: $(BANK_DIR)/synth/rfc_bank.v
@@ -104,9 +104,9 @@ $(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
 	$(call layout,flow/rfc_bank.final_views.tcl,$(BANK_DIR),final_views_$*,CORNER=$*)
 
 # TOP
-# The top takes the placed partition as a black box, by its abstract and its slow view.
-BANK_VIEWS := $(BANK_DIR)/rfc_bank_SS.lib
-BANK_ABSTRACT := $(BANK_DIR)/rfc_bank.lef
+# The top takes the routed partition as a black box, by its final abstract and slow view.
+BANK_VIEWS := $(BANK_FINAL)/rfc_bank_SS.lib
+BANK_ABSTRACT := $(BANK_FINAL)/rfc_bank.lef
 TOP_BLOCKS := BLOCK_LIBS=$(BANK_VIEWS) BLOCK_LEFS=$(BANK_ABSTRACT)
 
 nordend_rfc-synth: $(TOP_DIR)/synth/nordend_rfc.v
@@ -130,6 +130,37 @@ $(TOP_DIR)/place.fingerprint: $(TOP_DIR)/floorplan.odb constraints/nordend_rfc.f
 	$(call fingerprint,$(PLATFORM_DIR))
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.fingerprint
 	$(call layout,flow/nordend_rfc.place.tcl,$(TOP_DIR),place,$(TOP_BLOCKS))
+
+# TOP CLOCK TREE, ROUTING AND GDS
+# From the tree on, the top repairs at SS and FF together, each corner with the partition's own
+# view. The GDS takes the partition's routed layout for its eight instances.
+BANK_CORNER_VIEWS := $(BANK_FINAL)/rfc_bank_SS.lib $(BANK_FINAL)/rfc_bank_FF.lib
+TOP_REPAIR_BLOCKS := BLOCK_LEFS=$(BANK_ABSTRACT) BLOCK_VIEWS=$(BANK_FINAL)/rfc_bank_@CORNER@.lib CORNERS="$(REPAIR_CORNERS)"
+
+.PHONY: nordend_rfc-cts nordend_rfc-route nordend_rfc-gds
+
+nordend_rfc-cts: $(TOP_DIR)/cts.odb
+nordend_rfc-route: $(TOP_DIR)/final.odb
+nordend_rfc-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.fingerprint: $(TOP_DIR)/place.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.cts.tcl \
+		flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_CTS_ARGS))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.fingerprint
+	$(call layout,flow/nordend_rfc.cts.tcl,$(TOP_DIR),cts,$(TOP_REPAIR_BLOCKS))
+
+$(TOP_DIR)/route.fingerprint: $(TOP_DIR)/cts.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.route.tcl \
+		flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.fingerprint
+	$(call layout,flow/nordend_rfc.route.tcl,$(TOP_DIR),route,$(TOP_REPAIR_BLOCKS))
+
+# The top's DEF names the partition by its abstract, whose cell is then filled from the
+# partition's own GDS, with the fakeram left empty as in the partition.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BANK_DIR)/final.gds $(BANK_ABSTRACT) flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --top nordend_rfc --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS) $(BANK_ABSTRACT)) $(addprefix --gds ,$(GDS_CELLS)) --block-gds $(BANK_DIR)/final.gds \
+		--allow-empty 'fakeram*' --output $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 
 # FLOORPLAN CHECK
 # The partition is checked routed, where its utilization binds.
