@@ -9,7 +9,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include tools/sim.mk
 
-.PHONY: test model-test cases stage-slack pictures
+.PHONY: test model-test cases stage-check pictures
 
 # TESTS
 # The bench runs keep going after a failure, so that the closing line counts them all.
@@ -25,15 +25,22 @@ model-test:
 cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
-# STAGE SLACK
-# The last stage of each level; a negative figure fails unless signoff/pending lists it.
-LAST_STAGES := rfc_bank:final nordend_rfc:place
+# STAGE CHECKS
+# Setup slack at each level's placement and routed stage, and router markers of the routed
+# stage; a miss fails unless signoff/pending lists it.
+PLACED_STAGES := rfc_bank:place nordend_rfc:place
+ROUTED_STAGES := rfc_bank:final nordend_rfc:final
 
-stage-slack:
+stage-check:
 	@status=0; \
-	for entry in $(LAST_STAGES); do \
+	for entry in $(PLACED_STAGES); do \
 		level=$${entry%%:*}; stage=$${entry##*:}; \
-		$(PYTHON) scripts/check_slack.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt || status=1; \
+		$(PYTHON) scripts/check_stage.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt || status=1; \
+	done; \
+	for entry in $(ROUTED_STAGES); do \
+		level=$${entry%%:*}; stage=$${entry##*:}; \
+		$(PYTHON) scripts/check_stage.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt \
+			--drc $(BUILD_DIR)/$$level/$$stage.drc.rpt || status=1; \
 	done; \
 	exit $$status
 
@@ -46,7 +53,7 @@ $(BUILD_DIR)/pictures/rfc_bank.png: $(BANK_DIR)/final.def scripts/layout_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.3 \
 		openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/rfc_bank.log 2>&1
 
-$(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/place.def $(BANK_ABSTRACT) scripts/layout_picture.tcl
+$(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(BANK_ABSTRACT) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
 		PICTURE_RESOLUTION=0.6 openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/nordend_rfc.log 2>&1

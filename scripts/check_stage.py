@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative setup slack in a stage's summary unless the pending list names that stage."""
+"""Fail on negative setup slack or router violations of a stage unless the pending list names them."""
 
 import argparse
 import re
@@ -24,19 +24,14 @@ def read_summary(path):
     return figures
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level")
-    parser.add_argument("stage")
-    parser.add_argument("--summary", required=True)
-    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"))
-    arguments = parser.parse_args()
+def count_violations(path):
+    """Router markers in a DRC report, one 'violation type:' line each."""
+    return sum(1 for line in Path(path).read_text().splitlines() if line.startswith("violation type:"))
 
-    figures = read_summary(arguments.summary)
-    key = f"slack_{arguments.level}_{arguments.stage}"
-    pending = read_pending(arguments.pending)
-    text = f"setup WNS {figures['wns']:.1f} ps, TNS {figures['tns'] / 1000:.3f} ns"
-    if figures["wns"] >= 0:
+
+def judge(key, passed, text, pending):
+    """Print the verdict of one item; returns 1 for a failure."""
+    if passed:
         print(f"PASS {key}: {text}")
         if key in pending:
             print(f"FAIL pending row {key}: nothing fails under it, so the row must be removed")
@@ -47,6 +42,26 @@ def main():
         return 0
     print(f"FAIL {key}: {text}")
     return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("stage")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--drc", help="router DRC report of the stage")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"))
+    arguments = parser.parse_args()
+
+    pending = read_pending(arguments.pending)
+    figures = read_summary(arguments.summary)
+    text = f"setup WNS {figures['wns']:.1f} ps, TNS {figures['tns'] / 1000:.3f} ns"
+    failures = judge(f"slack_{arguments.level}_{arguments.stage}", figures["wns"] >= 0, text, pending)
+    if arguments.drc:
+        violations = count_violations(arguments.drc)
+        failures += judge(f"drc_{arguments.level}_{arguments.stage}", violations == 0,
+                          f"{violations} router violations", pending)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -12,9 +12,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rfc_bank"
-lef = "build/rfc_bank/rfc_bank.lef"
+lef = "build/rfc_bank/final/rfc_bank.lef"
 gds = "build/rfc_bank/final.gds"
-lib = { slow = "build/rfc_bank/rfc_bank_SS.lib", typical = "build/rfc_bank/rfc_bank_TT.lib", fast = "build/rfc_bank/rfc_bank_FF.lib" }
+lib = { slow = "build/rfc_bank/final/rfc_bank_SS.lib", typical = "build/rfc_bank/final/rfc_bank_TT.lib", fast = "build/rfc_bank/final/rfc_bank_FF.lib" }
 
 # Clock, reset and scan pins, and the interface budgets again in the shift mode.
 [[timing.port]]
