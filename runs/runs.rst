@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run of the flow. WNS and TNS are setup slack at SS with 5 % derates and
+20 ps setup uncertainty; hold is at SS and FF. Area is standard-cell area.
+
+=============  =======  ===========  ===============  ========  ========  =========  ========  ======  ==========
+Run            Commit   Level        Stage            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
+=============  =======  ===========  ===============  ========  ========  =========  ========  ======  ==========
+place_1        a74bd9d  rfc_bank     placement        +10.4     0         --         --        --      5,564
+place_1        a74bd9d  nordend_rfc  placement        -64.9     -46.5     --         --        --      --
+place_2        e12324b  nordend_rfc  placement        -17.0     -0.656    --         0         --      --
+route_1        e12324b  rfc_bank     routed           +10.6     0         +4.4       0         0       6,419
+bank_timing_1  e12324b  rfc_bank     sign-off timing  +15.4     0         +6.3       --        --      --
+place_3        bcd9a9d  nordend_rfc  placement        -43.0     -2.31     --         --        --      --
+route_top_1    bcd9a9d  nordend_rfc  routed           -93.5     -21.6     -0.03      42,086    99,145  --
+=============  =======  ===========  ===============  ========  ========  =========  ========  ======  ==========
+
+Records in this folder: *First synthesis and the sizing parameter*, *First
+placement of both levels* (which also covers ``place_2``), *First routed
+partition* and *Sign-off timing and layout checks on the routed partition*
+(``bank_timing_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
+and ``route_top_1``). The overflow of ``route_top_1`` is that of the
+incremental route after repair; its first global route had none.
