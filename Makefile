@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: test model-test cases stage-check pictures
 
