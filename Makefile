@@ -60,8 +60,10 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scr
 		PICTURE_RESOLUTION=0.6 openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/nordend_rfc.log 2>&1
 
 # SIGN-OFF
-# Each level in full, one at a time, on the layouts that the flow leaves; this runs outside CI.
+# Each level in full, one at a time, on the layouts that the flow leaves, then the project's own
+# checks of what the command does not measure; this runs outside CI.
 .PHONY: signoff
 signoff: flow
 	signoff run signoff/rfc_bank.toml -j 8
 	signoff run signoff/nordend_rfc.toml -j 8
+	$(MAKE) stage-check reset-x-check scan-check equivalence
