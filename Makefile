@@ -10,7 +10,7 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: test model-test cases stage-check pictures
+.PHONY: test model-test cases stage-check flat-timing pictures
 
 # TESTS
 # The bench runs keep going after a failure, so that the closing line counts them all.
@@ -45,6 +45,18 @@ stage-check:
 	done; \
 	exit $$status
 
+# FLAT TIMING
+# Both levels' routed netlists and parasitics in one session for each mode and corner, every
+# partition copy by its instance path: SS for setup, FF for hold.
+FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.summary.rpt)
+	@for run in $(FLAT_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(FLAT_DIR)/$$run.summary.rpt)"; done
+
+$(FLAT_DIR)/%.summary.rpt: $(BANK_DIR)/final.v $(TOP_DIR)/final.v flow/flat_timing.tcl flow/libraries.tcl
+	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR),flat.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)))
+
 # PICTURES
 # Layout pictures for the run records, drawn by OpenROAD's image writer without a window.
 pictures: $(BUILD_DIR)/pictures/rfc_bank.png $(BUILD_DIR)/pictures/nordend_rfc.png
@@ -66,4 +78,4 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scr
 signoff: flow
 	signoff run signoff/rfc_bank.toml -j 8
 	signoff run signoff/nordend_rfc.toml -j 8
-	$(MAKE) stage-check reset-x-check scan-check equivalence
+	$(MAKE) stage-check flat-timing reset-x-check scan-check equivalence
