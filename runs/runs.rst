@@ -14,11 +14,13 @@ route_1        e12324b  rfc_bank     routed           +10.6     0         +4.4  
 bank_timing_1  e12324b  rfc_bank     sign-off timing  +15.4     0         +6.3       --        --      --
 place_3        bcd9a9d  nordend_rfc  placement        -43.0     -2.31     --         --        --      --
 route_top_1    bcd9a9d  nordend_rfc  routed           -93.5     -21.6     -0.03      42,086    99,145  --
+flat_1         b2545fd  both, flat   func SS/FF       -96.9     -29.0     -0.03      --        --      --
 =============  =======  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
 placement of both levels* (which also covers ``place_2``), *First routed
 partition* and *Sign-off timing and layout checks on the routed partition*
 (``bank_timing_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
-and ``route_top_1``). The overflow of ``route_top_1`` is that of the
+and ``route_top_1``), and *First flat timing across both levels* (``flat_1``).
+The overflow of ``route_top_1`` is that of the
 incremental route after repair; its first global route had none.
