@@ -25,7 +25,7 @@ The worst setup paths are the top's own, as in ``route_top_1``::
 The worst hold path at FF is inside the top's fetch hub
 (``u_arbiter.lap[1]`` to ``lap[7]`` of bank arbiter 1, -0.03 ps). In the
 reports (20 paths a group), no setup path of the functional mode starts or ends
-in a partition copy. The worst hold paths inside the copies are in the packer,
-+6.7 ps at FF in every copy, about 0.4 ps worse than the partition alone
-(+6.3 ps in ``bank_timing_1``). The partition's own timing views read hold 1.2
+in a partition copy. The worst hold paths listed inside the copies are in the packer,
++6.7 ps at FF in every copy. The partition alone read +6.3 ps at FF in
+``bank_timing_1``, on its drain output register. The partition's own timing views read hold 1.2
 to 2.3 ps worse at the boundary than this run does.
