@@ -1,10 +1,14 @@
 include = "signoff/rfc_bank.limits.toml"
 design = "designs/rfc_bank.json"
 
+# The layout folder; -D layout=FOLDER judges a saved copy while the flow goes on.
+[vars]
+layout = "build/rfc_bank"
+
 [files]
-synth = "build/rfc_bank/synth/rfc_bank.v"
-def = "build/rfc_bank/final.def"
-gds = "build/rfc_bank/final.gds"
+synth = "$layout/synth/rfc_bank.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Partition budget, the same at all eight positions: inputs arrive at 55 % of the period and
 # outputs leave by 45 %.
