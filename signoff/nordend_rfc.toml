@@ -1,10 +1,15 @@
 include = "signoff/nordend_rfc.limits.toml"
 design = "designs/nordend_rfc.json"
 
+# The layout folders; -D layout=FOLDER -D bank_layout=FOLDER judge saved copies while the flow goes on.
+[vars]
+layout = "build/nordend_rfc"
+bank_layout = "build/rfc_bank"
+
 [files]
-synth = "build/nordend_rfc/synth/nordend_rfc.v"
-def = "build/nordend_rfc/final.def"
-gds = "build/nordend_rfc/final.gds"
+synth = "$layout/synth/nordend_rfc.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -12,9 +17,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rfc_bank"
-lef = "build/rfc_bank/final/rfc_bank.lef"
-gds = "build/rfc_bank/final.gds"
-lib = { slow = "build/rfc_bank/final/rfc_bank_SS.lib", typical = "build/rfc_bank/final/rfc_bank_TT.lib", fast = "build/rfc_bank/final/rfc_bank_FF.lib" }
+lef = "$bank_layout/final/rfc_bank.lef"
+gds = "$bank_layout/final.gds"
+lib = { slow = "$bank_layout/final/rfc_bank_SS.lib", typical = "$bank_layout/final/rfc_bank_TT.lib", fast = "$bank_layout/final/rfc_bank_FF.lib" }
 
 # Clock, reset and scan pins, and the interface budgets again in the shift mode.
 [[timing.port]]
@@ -75,3 +80,51 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_awcache*", "axi_awprot*", "axi_wlast", "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arcache*", "axi_arprot*"]
 reason = "fixed AXI fields: single-beat 32-byte INCR writes, 16-beat 32-byte INCR reads, normal non-cacheable bufferable, unprivileged secure data"
+
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase request and acknowledge of the ring node's register crossing, each through rfc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet"]
+reason = "the held packet (address and write data) stays still while the core takes the request that rfc_sync delivers, into the read register or the register written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+to = ["u_ring_node.packet"]
+reason = "the held read value stays still while the ring side takes the acknowledge that rfc_sync delivers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_tree.u_ring_reset_sync.first_stage", "u_reset_tree.u_ring_reset_sync.sync_rst_n"]
+reason = "the ring reset pin asserts asynchronously and is released through rfc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_core_reset_sync.first_stage", "u_reset_tree.u_core_reset_sync.sync_rst_n"]
+reason = "the core reset pin asserts asynchronously and is released through rfc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_tree.top_ring_rst_n"]
+to = ["u_ring_node.u_ring_running_sync.first_stage"]
+reason = "the ring reset enters the core domain through rfc_sync, so that both of its edges are synchronised"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_tree.top_rst_n"]
+to = ["u_ring_node.u_core_running_sync.first_stage"]
+reason = "the core reset enters the ring domain through rfc_sync, so that both of its edges are synchronised"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_tree.bank_rst_n", "u_reset_tree.bank_ring_rst_n"]
+to = ["u_bank*.rst_n", "u_bank*.ring_rst_n"]
+reason = "each partition takes each reset on its own clock and brings it into the other domain through its own rfc_sync, which the partition's own crossing entries cover"
