@@ -149,11 +149,13 @@ $(TOP_DIR)/cts.fingerprint: $(TOP_DIR)/place.odb constraints/nordend_rfc.func.sd
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.fingerprint
 	$(call layout,flow/nordend_rfc.cts.tcl,$(TOP_DIR),cts,$(TOP_REPAIR_BLOCKS))
 
+# Global routing with its repairs, then the detailed route in a session of its own.
 $(TOP_DIR)/route.fingerprint: $(TOP_DIR)/cts.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.route.tcl \
-		flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.detail.tcl flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.fingerprint
 	$(call layout,flow/nordend_rfc.route.tcl,$(TOP_DIR),route,$(TOP_REPAIR_BLOCKS))
+	$(call layout,flow/nordend_rfc.detail.tcl,$(TOP_DIR),detail,$(TOP_REPAIR_BLOCKS))
 
 # The top's DEF names the partition by its abstract, whose cell is then filled from the
 # partition's own GDS, with the fakeram left empty as in the partition.

@@ -98,9 +98,16 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "partition clocks: $delays delay buffers"
 
+# HOLD CELLS
+# Every input port pays the derate on some 600 ps of tree at SS, about 60 ps of hold, and plain
+# buffers took 13,950 cells for it. The kit's hold buffers give two to three times a buffer's
+# delay for 1.4 times its area, so hold repair alone may use them.
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement

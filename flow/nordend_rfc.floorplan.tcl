@@ -151,7 +151,6 @@ close $bumps
 # free slots on one layer at the east edge, so place_pins orders them freely there.
 set band_bottom [expr {$margin + $partition_height + 1.0}]
 set band_top [expr {$upper_y - 1.0}]
-set west_region left:$band_bottom-$band_top
 set east_region right:$band_bottom-$band_top
 
 # The handshake pins of all fetch ports stand together at the middle of the west edge, next to
@@ -163,13 +162,51 @@ for {set port 0} {$port < 8} {incr port} { lappend handshake_ports "fetch_valid\
 set_io_pin_constraint -pin_names $handshake_ports \
     -region left:[expr {$handshake_middle - $handshake_span}]-[expr {$handshake_middle + $handshake_span}]
 
+# Grouped by place_pins, the fetch ports' data pins took every M4 track of 139 um and left M6
+# empty, and the router could not leave that wall. They are placed here instead, port by port
+# from the south, on every second track or so of M4 and M6 over the whole span outside the
+# handshake window, and clear of the M6 supply straps.
+set fetch_pins {}
 for {set port 0} {$port < 8} {incr port} {
-    set names [list "fetch_rvalid\[$port\]"]
-    for {set bit [expr {40 * $port}]} {$bit < 40 * $port + 40} {incr bit} { lappend names "fetch_req\[$bit\]" }
-    for {set bit [expr {320 * $port}]} {$bit < 320 * $port + 320} {incr bit} { lappend names "fetch_rdata\[$bit\]" }
-    set_io_pin_constraint -pin_names $names -region $west_region
-    set_io_pin_constraint -pin_names $names -group
+    lappend fetch_pins "fetch_rvalid\[$port\]"
+    for {set bit [expr {40 * $port}]} {$bit < 40 * $port + 40} {incr bit} { lappend fetch_pins "fetch_req\[$bit\]" }
+    for {set bit [expr {320 * $port}]} {$bit < 320 * $port + 320} {incr bit} { lappend fetch_pins "fetch_rdata\[$bit\]" }
 }
+set handshake_low [expr {$handshake_middle - $handshake_span - 0.2}]
+set handshake_high [expr {$handshake_middle + $handshake_span + 0.2}]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire xMin] > 0} continue
+            lappend straps [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
+        }
+    }
+}
+set strap_clearance 0.12
+set slots {}
+foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+    for {set track [expr {int(ceil(($band_bottom - $offset) / $pitch))}]} {$offset + $track * $pitch <= $band_top} {incr track} {
+        set y [expr {$offset + $track * $pitch}]
+        if {$y > $handshake_low && $y < $handshake_high} continue
+        set free 1
+        foreach {low high} $straps {
+            if {$layer eq "M6" && $y > $low - $strap_clearance && $y < $high + $strap_clearance} { set free 0; break }
+        }
+        if {$free} { lappend slots [list [format %.3f $y] $layer] }
+    }
+}
+set slots [lsort -real -index 0 $slots]
+set slot_step [expr {double([llength $slots]) / [llength $fetch_pins]}]
+puts [format "fetch pins: %d on %d free M4 and M6 tracks, one in %.2f" [llength $fetch_pins] [llength $slots] $slot_step]
+set index 0
+foreach name $fetch_pins {
+    lassign [lindex $slots [expr {int($index * $slot_step)}]] y layer
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+    incr index
+}
+
 for {set port 0} {$port < 4} {incr port} {
     set names [list "wb_valid\[$port\]" "wb_ready\[$port\]"]
     for {set bit [expr {176 * $port}]} {$bit < 176 * $port + 176} {incr bit} { lappend names "wb_data\[$bit\]" }
@@ -210,6 +247,12 @@ set hub_bottom [expr {$band_lower + $stage_depth}]
 set hub_top [expr {$band_upper - $stage_depth}]
 set fetch_east [expr {$margin + $column_pitch - $channel / 2}]
 
+# The first column's strips hold no return stage, so they are half as deep, and the fetch hub
+# takes the rest of the band's height there for its hold and repair cells.
+set near_stage_depth [expr {$stage_depth / 2}]
+set fetch_bottom [expr {$band_lower + $near_stage_depth}]
+set fetch_top [expr {$band_upper - $near_stage_depth}]
+
 # The registers that the AXI read data and responses land in share the strip in front of bank 5,
 # right below the AXI pins, so that the wires down from the north edge end at them.
 set capture_registers {}
@@ -219,17 +262,18 @@ foreach cell [get_fanout -from [get_ports {axi_rdata* axi_rresp* axi_rlast axi_b
 }
 
 set regions [list \
-    fetch_hub [list 0 $hub_bottom $fetch_east $hub_top] \
+    fetch_hub [list 0 $fetch_bottom $fetch_east $fetch_top] \
         {u_fetch_hub.* gen_band?0?.u_return_stage_far.* gen_band?1?.u_return_stage_far.* u_reset_tree.top_rst_n*} \
     memory_hub [list $memory_west $hub_bottom $memory_east $hub_top] \
         {u_memory_hub.u_fill.* u_memory_hub.u_merge.* u_memory_hub.u_writer.* u_top_regs.* u_ring_node.*} \
     writeback_hub [list $memory_east $hub_bottom $die_width $hub_top] {u_memory_hub.u_writeback.*}]
 for {set bank 0} {$bank < 8} {incr bank} {
     set x [expr {$margin + ($bank / 2) * $column_pitch}]
+    set depth [expr {$bank < 2 ? $near_stage_depth : $stage_depth}]
     if {$bank % 2} {
-        set box [list $x $hub_top [expr {$x + $partition_width}] $band_upper]
+        set box [list $x [expr {$band_upper - $depth}] [expr {$x + $partition_width}] $band_upper]
     } else {
-        set box [list $x $band_lower [expr {$x + $partition_width}] $hub_bottom]
+        set box [list $x $band_lower [expr {$x + $partition_width}] [expr {$band_lower + $depth}]]
     }
     set stages {}
     foreach stage {fetch_stage fill_stage writeback_stage credit_stage drain_stage return_stage_near} {

@@ -33,18 +33,31 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # GLOBAL ROUTE
-# Routing stops here on any overflow, which is judged before detailed routing starts.
-# The repairs' edits are routed again before the reports, so that no net is priced without a route.
-# Their buffers overflow the fetch ports' pin wall at the west edge, which the router's checker
-# then counts, so the second route goes on with congestion.
-global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/groute.congestion.rpt
+# The repairs work on a first route. Their edits, routed incrementally, left an overflow of
+# 42,086 that the incremental route could not clear, so the guides come from a second, full
+# route of the repaired design, which stops on any overflow before detailed routing starts.
+global_route -congestion_report_file $build_dir/groute.first.congestion.rpt
 estimate_parasitics -global_routing
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -allow_congestion
+check_placement
+global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/groute.congestion.rpt
+
+# The full route moves wires that the hold repair counted on, so hold is repaired once more on it.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
 check_placement
 
 estimate_parasitics -global_routing
@@ -56,50 +69,3 @@ report_worst_slack -min >> $build_dir/groute.summary.rpt
 report_design_area >> $build_dir/groute.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/groute.summary.rpt
 write_db $build_dir/groute.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-check_antennas -report_file $build_dir/route.antenna.rpt
-
-# FILL
-set fillers {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
-}
-filler_placement $fillers
-global_connect
-check_placement
-drt::check_drc -output_file $build_dir/final.drc.rpt
-
-# OUTPUTS
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $build_dir/final.v
-
-# REPORTS
-# The one extraction is read for each corner, so that the fast corner's hold sees it too. Shorts
-# that the router left would stop the extraction, and the reports are wanted regardless, so the
-# faults are kept and counted in the DRC report instead.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build_dir/final.spef
-foreach library_corner $corners {
-    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}] $build_dir/final.spef
-}
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/final.hold.rpt
-source flow/partition_clocks.tcl
-set slow_view [string map [list @CORNER@ [lindex $corners 0]] [lindex [split $::env(BLOCK_VIEWS)] 0]]
-report_partition_clocks clk $slow_view $build_dir/final.partition_clocks.rpt
-report_clock_skew > $build_dir/final.summary.rpt
-report_wns >> $build_dir/final.summary.rpt
-report_tns >> $build_dir/final.summary.rpt
-report_worst_slack -min >> $build_dir/final.summary.rpt
-report_design_area >> $build_dir/final.summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final.summary.rpt

@@ -22,6 +22,11 @@ global_placement -skip_io -density $density
 stitch_scan_chains clk {0 1 2 3}
 stitch_scan_chains ring_clk {4}
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, so that no port meets logic or a register directly.
+# This follows the stitching, which connects the scan ports.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $density
 
 # REPAIR

@@ -62,8 +62,10 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build_dir/final.v
 
 # ABSTRACT
-# Each layer in use is closed over the whole partition, so the top routes across it on M7 only.
-write_abstract_lef -bloat_occupied_layers $build_dir/final/rfc_bank.lef
+# Closing each layer in use over the whole partition also closed it over the pins and 0.023 um
+# past the edge, and the top's router then counted a short at almost every pin (9,130 in all).
+# The outer micron keeps its own shapes instead, and the merged shapes close the rest.
+write_abstract_lef -edge_detail 1.0 $build_dir/final/rfc_bank.lef
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
