@@ -371,7 +371,7 @@ module nordend_rfc_tb;
     $finish;
   endtask
 
-  // HELPERS
+  // SUPPORT TASKS
   function automatic logic [39:0] pitch_bytes();
     return 40'(row_pitch) * 40'd512;
   endfunction

@@ -35,7 +35,7 @@ names its run and commit; `runs/` holds the records.
 | Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.57 %, VSS 0.48 % (estimate: 3 mW a macro); top not run | bank_full_1, e12324b |
 | Power | partition 34.7 mW on the workload at TT, 28.5 mW of it in the macros (estimate) | bank_full_1, e12324b |
 | DRC and LVS | partition: no marker beyond the stock blocks', LVS clean; top not run | bank_full_1, e12324b |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,302 and 92,836 synthesised, `CANDIDATES` = 4 | synthesis_1 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,302 and 92,836 synthesised, `CANDIDATES` = 4 | synthesis_1, a74bd9d and 4ccdd48 |
 | SIGNOFF PASS at both levels | partition: FAIL (crossings, since listed and passing; record); top: not run | bank_full_1 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
@@ -80,7 +80,7 @@ Verilator, and closes on a count of passed and failed runs. Other targets:
 | `make flow` | synthesis, floorplan, grid, scan, placement, clock tree, routing and GDS of both levels, the partition's views and the floorplan check |
 | `make stage-check` | setup slack and router markers of each level's placement and routing |
 | `make equivalence` | proves the routed netlist of each level equal to its RTL |
-| `make sim-poppy-all` | every bench run in the four-state simulator |
+| `make sim-all` | every bench run in Verilator and in the four-state simulator |
 | `make pictures` | layout pictures for the run records |
 | `make signoff` | the flow, then the sign-off command in full at each level, outside CI |
 
