@@ -29,6 +29,7 @@
     "rtl/rfc_drain_merge.sv",
     "rtl/rfc_axi_writer.sv",
     "rtl/rfc_queue.sv",
+    "rtl/rfc_axi_slice.sv",
     "rtl/rfc_round_robin.sv"
   ],
   "clocks": [

@@ -57,6 +57,7 @@
       "rtl/rfc_drain_merge.sv",
       "rtl/rfc_axi_writer.sv",
       "rtl/rfc_queue.sv",
+      "rtl/rfc_axi_slice.sv",
       "rtl/rfc_round_robin.sv",
       "tb/rfc_tb_codec.sv",
       "tb/rfc_tb_axi_memory.sv",

@@ -411,8 +411,10 @@ AXI writes
 Each beat is one single-beat INCR burst at
 ``DRAIN_BASE[F]*512 + R*ROW_PITCH*512 + 32*(column >> 1)``, modulo 2^40, where
 ``column`` is the word column. AW and W of a beat are independent, and W may go
-before AW. At most 32 writes are outstanding without a B response, which keeps
-one beat a cycle going for a write response latency of up to 32 cycles.
+before AW. At most 32 writes are outstanding without a B response. They are
+counted from the merge, seven cycles ahead of the earliest AW handshake, so one
+beat a cycle keeps going while every B handshake comes at most 23 cycles after
+the later of its AW and W handshakes.
 ``axi_bready`` is high whenever the core is out of reset. Every transaction uses
 ID 0, so responses arrive in order.
 

@@ -33,15 +33,20 @@ module rfc_axi_writer
   output logic [11:0]   inflight_frame1
 );
 
-  localparam int DATA_DEPTH = 5;
+  localparam int DATA_DEPTH = 3;        // the W slice holds two more
   localparam int ADDRESS_DEPTH = 7;     // four pipeline stages and a beat a cycle
   localparam int OUTSTANDING = 32;
 
-  logic [2:0] data_count;
+  logic [1:0] data_count;
   logic [2:0] address_count;
   logic [5:0] response_count;
+  logic data_head_valid;
+  logic data_slice_ready;               // W slice can take the head
   logic [287:0] data_head;
+  logic address_head_valid;
+  logic address_slice_ready;            // AW slice can take the head
   logic [34:0] address_head;
+  logic [34:0] address_out;
   logic response_valid;
   logic response_frame;
   logic [3:0] response_head;
@@ -92,10 +97,12 @@ module rfc_axi_writer
   // Counts include the beat in the merge register and those in the address
   // pipeline, because none of them can wait. The flag is registered from the counts
   // of the next cycle. Both pops and the merge decision of this cycle are late, so
-  // each limit is prepared for both cases and they only select.
-  assign data_pop = axi_wvalid && axi_wready;
-  assign address_pop = axi_awvalid && axi_awready;
-  assign data_before = {1'b0, data_count} + 4'(beat_valid);
+  // each limit is prepared for both cases and they only select. The queues pop
+  // into the register slices on the slices' own registered ready, so the AXI
+  // ready inputs stop at the slices.
+  assign data_pop = data_head_valid && data_slice_ready;
+  assign address_pop = address_head_valid && address_slice_ready;
+  assign data_before = 4'(data_count) + 4'(beat_valid);
   assign address_before = {1'b0, address_count} + 4'(beat_valid) + 4'(digit_valid) + 4'(product_valid)
                           + 4'(row_valid) + 4'(address_valid);
   assign response_after = {1'b0, response_count} + 7'(beat_valid) - 7'(response_pop);
@@ -127,13 +134,24 @@ module rfc_axi_writer
     .push       (beat_valid),
     .push_data  ({{8{beat_blocks[3]}}, {8{beat_blocks[2]}}, {8{beat_blocks[1]}}, {8{beat_blocks[0]}}, beat_data}),
     .pop        (data_pop),
-    .head_valid (axi_wvalid),
+    .head_valid (data_head_valid),
     .head_data  (data_head),
     .count      (data_count)
   );
 
-  assign axi_wdata = data_head[255:0];
-  assign axi_wstrb = data_head[287:256];
+  // W register slice
+  rfc_axi_slice #(
+    .WIDTH (288)
+  ) u_data_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (data_head_valid),
+    .in_ready  (data_slice_ready),
+    .in_data   (data_head),
+    .out_valid (axi_wvalid),
+    .out_ready (axi_wready),
+    .out_data  ({axi_wstrb, axi_wdata})
+  );
 
   // ADDRESS PIPELINE
   // Address in 512-byte units: base + row * pitch + column div 16. The row is
@@ -216,12 +234,26 @@ module rfc_axi_writer
     .push       (address_valid),
     .push_data  ({address_sum, address_column_low}),
     .pop        (address_pop),
-    .head_valid (axi_awvalid),
+    .head_valid (address_head_valid),
     .head_data  (address_head),
     .count      (address_count)
   );
 
-  assign axi_awaddr = {address_head[34:4], address_head[3:0], 5'd0};
+  // AW register slice
+  rfc_axi_slice #(
+    .WIDTH (35)
+  ) u_address_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (address_head_valid),
+    .in_ready  (address_slice_ready),
+    .in_data   (address_head),
+    .out_valid (axi_awvalid),
+    .out_ready (axi_awready),
+    .out_data  (address_out)
+  );
+
+  assign axi_awaddr = {address_out, 5'd0};
 
   // RESPONSES
   // One entry per beat holds its frame and block count until its response.
