@@ -107,7 +107,9 @@ proc stitch_scan_chains {clock chain_bits {band_height 0.54} {after_blocks 0} {c
 }
 
 # A partition's scan outputs are tied low in its RTL; the tie cell goes once the chain's end
-# drives the port.
+# drives the port. At the top the port's old net comes from the last partition and now feeds the
+# top's own chain. It is renamed, since a net that keeps a port's name reads as a second driver of
+# that port in the DEF.
 proc connect_scan_output {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
@@ -115,12 +117,12 @@ proc connect_scan_output {port_name net} {
     if {$old_net ne "NULL"} {
         $port disconnect
         set loads [$old_net getITerms]
-        if {![llength [$old_net getBTerms]] && [llength $loads] == 1} {
-            set driver [[lindex $loads 0] getInst]
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $old_net
-            }
+        if {![llength [$old_net getBTerms]] && [llength $loads] == 1 && \
+                [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [[lindex $loads 0] getInst]
+            odb::dbNet_destroy $old_net
+        } elseif {[$old_net getName] eq $port_name} {
+            $old_net rename [string map {[ _ ] {}} $port_name]_link
         }
     }
     $port connect $net

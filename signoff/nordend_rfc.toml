@@ -81,6 +81,16 @@ what = "constant_output"
 names = ["axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_awcache*", "axi_awprot*", "axi_wlast", "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arcache*", "axi_arprot*"]
 reason = "fixed AXI fields: single-beat 32-byte INCR writes, 16-beat 32-byte INCR reads, normal non-cacheable bufferable, unprivileged secure data"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]"]
+reason = "aligned addresses: every write beat is a 32-byte word and every read burst a 512-byte run of a row, so the low address bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read burst has 16 beats, which the fill engine counts itself"
+
 
 # CLOCK CROSSINGS
 [[crossing]]
