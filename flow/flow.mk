@@ -137,25 +137,35 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.fingerprint
 BANK_CORNER_VIEWS := $(BANK_FINAL)/rfc_bank_SS.lib $(BANK_FINAL)/rfc_bank_FF.lib
 TOP_REPAIR_BLOCKS := BLOCK_LEFS=$(BANK_ABSTRACT) BLOCK_VIEWS=$(BANK_FINAL)/rfc_bank_@CORNER@.lib CORNERS="$(REPAIR_CORNERS)"
 
-.PHONY: nordend_rfc-cts nordend_rfc-route nordend_rfc-gds
+.PHONY: nordend_rfc-cts nordend_rfc-route nordend_rfc-eco nordend_rfc-gds
 
 nordend_rfc-cts: $(TOP_DIR)/cts.odb
-nordend_rfc-route: $(TOP_DIR)/final.odb
+nordend_rfc-route: $(TOP_DIR)/detail.odb
+nordend_rfc-eco: $(TOP_DIR)/final.odb
 nordend_rfc-gds: $(TOP_DIR)/final.gds
 
+TOP_SESSION := flow/nordend_rfc.session.tcl flow/libraries.tcl
+
 $(TOP_DIR)/cts.fingerprint: $(TOP_DIR)/place.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.cts.tcl \
-		flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_CTS_ARGS))
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.fingerprint
 	$(call layout,flow/nordend_rfc.cts.tcl,$(TOP_DIR),cts,$(TOP_REPAIR_BLOCKS))
 
 # Global routing with its repairs, then the detailed route in a session of its own.
 $(TOP_DIR)/route.fingerprint: $(TOP_DIR)/cts.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.route.tcl \
-		flow/nordend_rfc.detail.tcl flow/partition_clocks.tcl flow/libraries.tcl $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.detail.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/route.fingerprint
+$(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef &: $(TOP_DIR)/route.fingerprint
 	$(call layout,flow/nordend_rfc.route.tcl,$(TOP_DIR),route,$(TOP_REPAIR_BLOCKS))
 	$(call layout,flow/nordend_rfc.detail.tcl,$(TOP_DIR),detail,$(TOP_REPAIR_BLOCKS))
+
+# The timing ECO on the extracted routed layout, then fill, gives the final database.
+$(TOP_DIR)/eco.fingerprint: $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef constraints/nordend_rfc.func.sdc \
+		flow/nordend_rfc.eco.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco.fingerprint
+	$(call layout,flow/nordend_rfc.eco.tcl,$(TOP_DIR),eco,$(TOP_REPAIR_BLOCKS))
 
 # The top's DEF names the partition by its abstract, whose cell is then filled from the
 # partition's own GDS, with the fakeram left empty as in the partition.

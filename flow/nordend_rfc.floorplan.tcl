@@ -91,6 +91,22 @@ foreach row [$block getRows] {
     }
 }
 
+# The first 3.024 um of the band's rows along the west edge go as well. The fetch pins stand there
+# on every second track, and with port buffers placed against them the router left 14 shorts.
+set edge_clear [ord::microns_to_dbu 3.024]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    if {$origin_x != 0} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set cut [expr {$edge_clear / $site_width}]
+    odb::dbRow_create $block $name $site [expr {$cut * $site_width}] $origin_y $orient HORIZONTAL [expr {$sites - $cut}] $site_width
+}
+
 # TAPS
 # The horizontal halo closes the channels and the side margins to cells.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -122,7 +138,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [$partition_master getName]
+# The band's M6 straps stop 1 um short of the partitions. Run up to a partition's edge, they
+# reached under an M7 strap just inside it, and the two grids each cut a via array there, whose
+# cuts overlapped (608 V6 spacing faults over banks 4 and 5).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [$partition_master getName] -halo 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
@@ -226,7 +245,12 @@ foreach term [$block getBTerms] {
 set memory_west [expr {$margin + 2 * $column_pitch - $channel / 2}]
 set memory_east [expr {$memory_west + $column_pitch}]
 set_io_pin_constraint -pin_names $north_ports -region top:$memory_west-$memory_east
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
+
+# The clock port stands in the middle of the south edge, below the channel between the second and
+# third columns, so that the clock tree and the partitions' branch start from the die's centre line.
+set clock_x [expr {$margin + 2 * $column_pitch - $channel / 2}]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 2.0}]-[expr {$clock_x + 2.0}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south_ports clk] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS
@@ -253,20 +277,47 @@ set near_stage_depth [expr {$stage_depth / 2}]
 set fetch_bottom [expr {$band_lower + $near_stage_depth}]
 set fetch_top [expr {$band_upper - $near_stage_depth}]
 
+# PORT REGISTERS
 # The registers that the AXI read data and responses land in share the strip in front of bank 5,
-# right below the AXI pins, so that the wires down from the north edge end at them.
-set capture_registers {}
-foreach cell [get_fanout -from [get_ports {axi_rdata* axi_rresp* axi_rlast axi_bresp*}] -endpoints_only -only_cells] {
-    set name [get_full_name $cell]
-    if {$name ne ""} { lappend capture_registers [regsub -all {[][]} [string map {\\ {}} $name] ?] }
+# right below the AXI pins, so that the wires down from the north edge end at them. The other
+# registers at AXI ports, those behind the ready inputs and those that drive the outputs, stand in
+# a strip of their own just below it, and the writeback ports' registers in a strip along the
+# east edge. In the hub regions they stood up to 100 um from the band's edge, and every port path
+# paid that wire and a fanout tree across it.
+set registers [dict create]
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+proc register_patterns {cells} {
+    set patterns {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $::registers $name]} { lappend patterns [string map {\\ {}} $name] }
+    }
+    return [lsort -unique $patterns]
 }
+
+set capture_registers [register_patterns [get_fanout -from [get_ports {axi_rdata* axi_rresp* axi_rlast axi_bresp*}] \
+    -endpoints_only -only_cells]]
+set axi_registers [register_patterns [concat \
+    [get_fanout -from [get_ports {axi_awready axi_wready axi_arready axi_rvalid axi_bvalid}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" axi_*] -startpoints_only -only_cells]]]
+set writeback_registers [register_patterns [concat \
+    [get_fanout -from [get_ports {wb_valid* wb_data*}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports wb_ready*] -startpoints_only -only_cells]]]
+set axi_depth 10.8
+set writeback_depth 12.0
+set axi_bottom [expr {$hub_top - $axi_depth}]
+set writeback_west [expr {$die_width - $writeback_depth}]
+puts [format "port registers: %d AXI capture, %d other AXI, %d writeback" \
+    [llength $capture_registers] [llength $axi_registers] [llength $writeback_registers]]
 
 set regions [list \
     fetch_hub [list 0 $fetch_bottom $fetch_east $fetch_top] \
         {u_fetch_hub.* gen_band?0?.u_return_stage_far.* gen_band?1?.u_return_stage_far.* u_reset_tree.top_rst_n*} \
-    memory_hub [list $memory_west $hub_bottom $memory_east $hub_top] \
+    memory_hub [list $memory_west $hub_bottom $memory_east $axi_bottom] \
         {u_memory_hub.u_fill.* u_memory_hub.u_merge.* u_memory_hub.u_writer.* u_top_regs.* u_ring_node.*} \
-    writeback_hub [list $memory_east $hub_bottom $die_width $hub_top] {u_memory_hub.u_writeback.*}]
+    axi_ports [list $memory_west $axi_bottom $memory_east $hub_top] $axi_registers \
+    writeback_hub [list $memory_east $hub_bottom $writeback_west $hub_top] {u_memory_hub.u_writeback.*} \
+    writeback_ports [list $writeback_west $hub_bottom $die_width $hub_top] $writeback_registers]
 for {set bank 0} {$bank < 8} {incr bank} {
     set x [expr {$margin + ($bank / 2) * $column_pitch}]
     set depth [expr {$bank < 2 ? $near_stage_depth : $stage_depth}]
@@ -286,7 +337,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # The hubs take their gates first, and the band stages then take what is left beside them,
 # such as the inverters between a stage and its partition's pins.
 create_placement_regions $regions
-join_regions_by_connection {fetch_hub memory_hub writeback_hub}
+join_regions_by_connection {fetch_hub axi_ports memory_hub writeback_ports writeback_hub}
 join_regions_by_connection [lmap {name box patterns} $regions { set name }]
 
 write_db $build_dir/floorplan.odb

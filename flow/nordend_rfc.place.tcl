@@ -41,6 +41,33 @@ puts "scan: cuts at [lsort -real $cuts]"
 stitch_scan_chains clk {0 1 2 3} 0.54 1 [lsort -real $cuts]
 stitch_scan_chains ring_clk {4} 0.54 1 [lsort -real $cuts]
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, so that no port meets logic or a register directly.
+# This follows the stitching, which connects the scan ports. A port's buffer joins the region of
+# the cells on its other side, since the placer keeps cells of no group out of every region.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set joined 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+        set buffer [$term getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} continue
+        foreach side [$buffer getITerms] {
+            set far_net [$side getNet]
+            if {$far_net eq "NULL" || $far_net eq $net || [$far_net getSigType] ne "SIGNAL"} continue
+            foreach far [$far_net getITerms] {
+                set group [[$far getInst] getGroup]
+                if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+                    $group addInst $buffer
+                    incr joined
+                }
+            }
+        }
+    }
+}
+puts "port buffers: $joined joined a region"
+
 # Cells that repair adds within the placer would join no region, so the placer only weights nets
 # here, and repair follows once the regions are gone.
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0

@@ -2,7 +2,8 @@
 # so each region must hold all the logic of its group.
 
 # Makes a region for each {name box patterns} entry and puts the cells whose names match a
-# pattern (without escapes) into its group.
+# pattern (without escapes) into its group. A pattern without * is taken as a whole name. A cell
+# that several entries match joins the last of them.
 proc create_placement_regions {regions} {
     set block [ord::get_db_block]
     foreach {name box patterns} $regions {
@@ -10,15 +11,22 @@ proc create_placement_regions {regions} {
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
         set group [odb::dbGroup_create $region $name]
+        set names [dict create]
+        set globs {}
+        foreach pattern $patterns {
+            if {[string first * $pattern] < 0} { dict set names $pattern 1 } else { lappend globs $pattern }
+        }
         set members 0
         foreach inst [$block getInsts] {
             set inst_name [string map {\\ {}} [$inst getName]]
-            foreach pattern $patterns {
-                if {[string match $pattern $inst_name]} {
-                    $group addInst $inst
-                    incr members
-                    break
-                }
+            set member [dict exists $names $inst_name]
+            foreach pattern $globs {
+                if {$member} break
+                set member [string match $pattern $inst_name]
+            }
+            if {$member} {
+                $group addInst $inst
+                incr members
             }
         }
         puts [format "region %s: %d cells in (%.1f %.1f) (%.1f %.1f)" $name $members {*}$box]

@@ -1,0 +1,119 @@
+source flow/nordend_rfc.session.tcl
+open_routed_stage detail.odb
+foreach library_corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}] $build_dir/detail.spef
+}
+
+# TIMING ECO
+# The repairs before routing counted on global routes, and the extracted wires left setup and
+# hold short of them. The repairs run once more on the extracted wires. Every cell that they
+# leave as it was is locked while the others are legalized, and only the nets at added, changed
+# or removed cells lose their wires and are routed anew.
+set block [ord::get_db_block]
+set cells_before [dict create]
+set cell_nets [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+    }
+    dict set cell_nets [$inst getName] $nets
+}
+
+set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
+
+set locked {}
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict unset cells_before $name
+        continue
+    }
+    if {[dict exists $cells_before $name]} { dict unset cells_before $name }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] 1 }
+    }
+}
+dict for {name entry} $cells_before {
+    foreach net_name [dict get $cell_nets $name] { dict set changed_nets $net_name 1 }
+}
+set rerouted 0
+foreach net_name [dict keys $changed_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [dict size $cells_before] cells removed, $rerouted nets routed anew"
+global_route -end_incremental
+check_placement
+detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $build_dir/eco.antenna.rpt
+
+# FILL
+set fillers {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+global_connect
+check_placement
+drt::check_drc -output_file $build_dir/final.drc.rpt
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $build_dir/final.v
+
+# REPORTS
+# The one extraction is read for each corner, so that the fast corner's hold sees it too. Shorts
+# that the router left would stop the extraction, and the reports are wanted regardless, so the
+# faults are kept and counted in the DRC report instead.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/final.spef
+foreach library_corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}] $build_dir/final.spef
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/final.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/final.hold.rpt
+source flow/partition_clocks.tcl
+set slow_view [string map [list @CORNER@ [lindex $corners 0]] [lindex [split $::env(BLOCK_VIEWS)] 0]]
+report_partition_clocks clk $slow_view $build_dir/final.partition_clocks.rpt
+report_clock_skew > $build_dir/final.summary.rpt
+report_wns >> $build_dir/final.summary.rpt
+report_tns >> $build_dir/final.summary.rpt
+report_worst_slack -min >> $build_dir/final.summary.rpt
+report_design_area >> $build_dir/final.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final.summary.rpt
