@@ -91,22 +91,6 @@ foreach row [$block getRows] {
     }
 }
 
-# The first 3.024 um of the band's rows along the west edge go as well. The fetch pins stand there
-# on every second track, and with port buffers placed against them the router left 14 shorts.
-set edge_clear [ord::microns_to_dbu 3.024]
-foreach row [$block getRows] {
-    lassign [$row getOrigin] origin_x origin_y
-    if {$origin_x != 0} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set sites [$row getSiteCount]
-    odb::dbRow_destroy $row
-    set cut [expr {$edge_clear / $site_width}]
-    odb::dbRow_create $block $name $site [expr {$cut * $site_width}] $origin_y $orient HORIZONTAL [expr {$sites - $cut}] $site_width
-}
-
 # TAPS
 # The horizontal halo closes the channels and the side margins to cells.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
