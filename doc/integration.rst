@@ -64,8 +64,8 @@ Pins                                      Edge    Layers
 ========================================  ======  ==============================
 ``fetch_*``                               west    M4, M6, within the band's span
 ``wb_*``                                  east    M4, M6, within the band's span
-``axi_*``                                 north   M5, M7
-``ring_*``, clocks, resets, ``scan_*``    south   M5, M7
+``axi_*``                                 north   M7
+``ring_*``, clocks, resets, ``scan_*``    south   M7
 ========================================  ======  ==============================
 
 The outline is about 1.5 times as tall as wide. The band, where all top logic
@@ -78,20 +78,19 @@ free of cells. Layers M8 and M9 carry power.
 Pin order
 ---------
 
-Each bus is placed in bit order, lowest bit first, in the direction given.
+The fetch pins follow a fixed order. The other edges are ordered by the pin
+placer from the placed logic, and the abstract gives each pin's place.
 
-* West, south to north: ``fetch_req`` and ``fetch_rdata`` of ports 0 to 3 (each
-  port's request, then its return), then the control group ``fetch_valid``,
-  ``fetch_ready`` and ``fetch_rvalid`` at the middle of the band's span, then
-  ports 4 to 7 in the same way. The control group is kept together because
-  ``fetch_ready`` is combinational and has the tightest path of the macro.
-* East, south to north: ports 0 to 3, each as ``wb_valid``, ``wb_ready`` and
-  ``wb_data``.
-* North, west to east: the AR channel, the R channel, the AW channel, the W
-  channel and the B channel, centred over the AXI logic in the band.
-* South, west to east: ``scan_in``, ``ring_in_valid``, ``ring_in_data``, then
-  ``clk``, ``rst_n``, ``scan_en``, ``ring_rst_n`` and ``ring_clk`` at the middle,
-  then ``ring_out_valid``, ``ring_out_data`` and ``scan_out``.
+* West, south to north: ports 0 to 7, each as ``fetch_rvalid``, ``fetch_req``
+  and ``fetch_rdata`` in bit order, on about every second free M4 or M6 track of
+  the band's span. ``fetch_valid`` and ``fetch_ready`` of all eight ports stand
+  together in an 8 um window at the middle of the span, because ``fetch_ready``
+  is combinational and has the tightest path of the macro.
+* East: the writeback pins within the band's span.
+* North: every AXI pin on M7 over the third column, above the AXI logic in the
+  band.
+* South: ``clk`` at the middle of the edge, and the ring, reset and scan pins
+  elsewhere along it.
 
 Budgets
 =======

@@ -611,8 +611,8 @@ Pins and layers
   edge.
 * Partitions route M1 to M6 with supplies up to M6. The top routes M1 to M7, with
   M8 and M9 for power.
-* Top pins on the west and east edges use M4 and M6, on the north and south edges
-  M5 and M7. Partition pins sit on the band edge on M3 and M5.
+* Top pins on the west and east edges use M4 and M6, and on the north and south
+  edges M7. Partition pins sit on the band edge on M3 and M5.
 
 A partition has about 850 signal pins on its 82 um band edge. M3 and M5 offer
 about 48.6 tracks per um there, about 3,990 in all, so the pins use about one
