@@ -1,4 +1,4 @@
-include = "signoff/nordend_rfc.limits.toml"
+include = ["signoff/nordend_rfc.limits.toml", "signoff/nordend_rfc.power.toml"]
 design = "designs/nordend_rfc.json"
 
 # The layout folders; -D layout=FOLDER -D bank_layout=FOLDER judge saved copies while the flow goes on.
