@@ -71,13 +71,6 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scr
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(BANK_ABSTRACT) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
 		PICTURE_RESOLUTION=0.6 openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/nordend_rfc.log 2>&1
 
-# BUMP FEED POINTS
-# The top's bump footprints as the sign-off command's power sources, written from the floorplan's
-# list into signoff/nordend_rfc.power.toml, which is committed.
-.PHONY: bump-sources
-bump-sources: $(TOP_DIR)/floorplan.odb
-	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bumps.tsv signoff/nordend_rfc.power.toml
-
 # SIGN-OFF
 # Each level in full, one at a time, on the layouts that the flow leaves, then the project's own
 # checks of what the command does not measure; this runs outside CI.

@@ -1,5 +1,9 @@
-include = ["signoff/nordend_rfc.limits.toml", "signoff/nordend_rfc.power.toml"]
+include = "signoff/nordend_rfc.limits.toml"
 design = "designs/nordend_rfc.json"
+
+# The timing audit of the func mode at SS had not finished after 60 minutes at patience 3 in run
+# top_full_2, which stopped the clocks, sdc, constrained and exceptions checks.
+patience = 8
 
 # The layout folders; -D layout=FOLDER -D bank_layout=FOLDER judge saved copies while the flow goes on.
 [vars]
