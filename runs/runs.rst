@@ -30,6 +30,7 @@ route_top_8    0ab6912   nordend_rfc  routed, ECO      -65.4     -10.3     +7.3 
 route_top_9    f93ed20+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         171     --
 route_top_10   f93ed20   nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
 flat_2         f600b6c   both, flat   func SS/FF       -96.4     -24.6     +1.9       --        --      --
+top_full_2     f93ed20   nordend_rfc  full sign-off    -87.7     -23.2     +1.5       --        84      --
 =============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -41,13 +42,12 @@ sign-off run on the routed partition* (``bank_full_1``), *Second routed top,
 buffered partition ports* (``route_2`` and ``route_top_2``), *First sign-off run
 on the top* (``top_full_1``), *Top clock branch, port registers and the
 post-route ECO* (``route_top_3`` to ``route_top_10``), *Partition signed off*
-(``bank_full_2``) and *Flat timing on the final layouts* (``flat_2``). A
-``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
-The overflow of ``route_top_1`` is that of the incremental route after repair;
-its first global route had none. A commit with ``+`` means the working tree on
-that commit, with the flow changes that the record describes.
-RTL freeze
-----------
+(``bank_full_2``), *Flat timing on the final layouts* (``flat_2``) and *Full
+sign-off run on the top* (``top_full_2``). A ``+0.0`` setup figure is the flow's
+own report, which prints met slack as zero. The overflow of ``route_top_1`` is
+that of the incremental route after repair; its first global route had none. A
+commit with ``+`` means the working tree on that commit, with the flow changes
+that the record describes. RTL freeze ----------
 
 The RTL is frozen at commit ``acd979a``. Its register slices on the AXI write
 channels were the last change that the runs called for (the five gate levels

@@ -8,38 +8,49 @@ blocks from four writeback ports on their way to memory through one 256-bit AXI4
 manager. It is built in ASAP7 at 1.485 GHz as eight copies of the hardened bank
 partition `rfc_bank` around the top `nordend_rfc`.
 
-![Routed top level, run route_top_2, with 785 router violations still open](runs/nordend_rfc_route_2.png)
+![Routed top level, run route_top_10, with 159 router violations still open](runs/nordend_rfc_route_10.png)
 
 ## Targets and results
 
-The design is not signed off. The partition has had one full run of the sign-off
-command (two items failed, both mended since, and one open item is mended in the
-next layout); the top has not had one, and its routing is not clean. Each figure
-names its run and commit; `runs/` holds the records.
+The partition is signed off: the sign-off command passes in full on it (run
+bank_full_2). The top is not signed off. It has had a full run of the command
+(top_full_2), which failed on its timing, slew, routing, DRC and LVS, and every
+miss stands in `signoff/pending`. Each figure names its run and commit; `runs/`
+holds the records.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +15.4 ps in the sign-off command's timing, both modes, SS, TT and FF | bank_full_1, e12324b |
-| | `nordend_rfc`: -54.3 ps placed, -113.8 ps routed and extracted | route_top_2, ff24c0f |
-| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +6.3 ps; `nordend_rfc` -19.8 ps routed | bank_full_1, e12324b; route_top_2, ff24c0f |
-| Flat timing across both levels, both modes | func SS setup -96.9 ps, FF hold -0.03 ps, on the first routed top | flat_1, b2545fd |
-| 8 fetch words a cycle | 8000 per 1000 cycles, RTL | bench `workload`, d2faaa0 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, RTL | bench `workload`, d2faaa0 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, and with the partition's synthesised and final netlists in all eight copies; the top's netlist not run | bench `latency`, d2faaa0; bank_full_1 |
-| SLVT at most 35 % of cells | `rfc_bank` 18.5 %, `nordend_rfc` 6.3 % | route_1, e12324b; place_2, e12324b |
-| Partition utilisation 62 % (the plan's measure) | 61.9 % routed | route_1, e12324b |
-| Channels at most 12 um | 11.664 um | place_2, e12324b |
-| Band wire demand at most 70 % at every cut | 50 to 63 % | route_top_2, ff24c0f |
-| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top on M2-M7 | route_1, route_top_2 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 785 | route_2, route_top_2, ff24c0f |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition VDD 0.57 %, VSS 0.48 % (estimate: 3 mW a macro); top not run | bank_full_1, e12324b |
-| Power | partition 34.7 mW on the workload at TT, 28.5 mW of it in the macros (estimate) | bank_full_1, e12324b |
-| DRC and LVS | partition: no marker beyond the stock blocks', LVS clean; top not run | bank_full_1, e12324b |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,302 and 92,836 synthesised, `CANDIDATES` = 4 | synthesis_1, a74bd9d and 4ccdd48 |
-| SIGNOFF PASS at both levels | partition: FAIL (crossings, since listed and passing; record); top: not run | bank_full_1 |
+| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command's timing, both modes, SS, TT and FF | bank_full_2, acd979a |
+| | `nordend_rfc`: -49.9 ps placed, -63.7 ps routed and extracted | route_top_10, f93ed20 |
+| | `nordend_rfc` in the sign-off command: -87.7 ps at SS, -13.5 ps at TT | top_full_2 |
+| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +1.5 ps in the sign-off command | bank_full_2; top_full_2 |
+| Flat timing across both levels, both modes | func SS setup -96.4 ps, FF hold +1.9 ps; shift met (+2812 ps, +1.9 ps) | flat_2, f600b6c |
+| 8 fetch words a cycle | 8000 per 1000 cycles, RTL and the partition's netlists | bench `workload`; bank_full_2 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, RTL and the partition's netlists | bench `workload`; bank_full_2 |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, and with the partition's synthesised and final netlists in all eight copies | bench `latency`; bank_full_2 |
+| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 5.0 % | route_3; route_top_10 |
+| Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
+| Channels at most 12 um | 11.664 um | route_top_10 |
+| Band wire demand at most 70 % at every cut | 52 to 63 % | route_top_10 |
+| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top on M2-M7 | route_3, route_top_10 |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 159 in the flow, 84 in the sign-off command's check, 14 of them shorts | route_3; route_top_10, top_full_2 |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top not measured at its bumps (26 % fed only at the die's east and west edges) | bank_full_2; top_full_2 |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top 372.7 mW, 276.0 mW of it in the partitions (estimates) | bank_full_2; top_full_2 |
+| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 20 DRC markers and 14 shorts, all at the west edge | bank_full_2; top_full_2 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_2; synthesis_1 |
+| SIGNOFF PASS at both levels | partition: PASS; top: FAIL on routing, ir, drc, lvs, slack, electrical, and on clocks, sdc, constrained and exceptions, whose audit timed out | bank_full_2; top_full_2 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit acd979a, whose register slices on the AXI write
+channels were the last change that the runs called for. The outline is fixed
+with it: the partition is 82.08 x 204.66 um with its core equal to its die, and
+the top 367.632 x 577.800 um, core equal to die (1.57:1, run route_top_10).
+From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Status
 
@@ -47,21 +58,26 @@ Closed at this commit: the specification and review table, the reference model,
 the RTL at full size, the self-checking bench (11 runs, passing on RTL and, at
 the partition level, on its netlists; mutants and coverage above the bars at
 both levels), constraints for both modes with every crossing listed, synthesis,
-the partition's floorplan, placement, clock tree, routing, GDS, abstract and
-views, the top's floorplan, placement, clock tree, routing and GDS, the
-floorplan, stage, scan shift and four-state reset checks, flat timing,
-equivalence of both routed netlists, and CI through routing at both levels.
+the partition signed off, the top's floorplan, placement, clock tree with its
+own branch to the partitions, routing, timing ECO and GDS, the floorplan, stage,
+scan shift and four-state reset checks, flat timing, equivalence of both routed
+netlists, and CI through routing at both levels.
 
 Open, each listed in `signoff/pending` where a check fails:
 
-- The top's timing: -113.8 ps setup and -19.8 ps hold after extraction, on
-  `wb_valid`, the AXI ready inputs and `axi_rdata`. The top's clock tree reaches
-  its registers at about 600 ps at SS, and the derates on that latency cost
-  every port path about 60 ps.
-- The top's 785 router violations, 608 of them in one column of grid vias over
-  `u_bank4`.
-- Not run yet: the full sign-off command at the top, and a full run on the
-  partition's current layout with `--record`. RTL freeze is not declared.
+- The top's setup timing: -63.7 ps in the flow and -87.7 ps in the sign-off
+  command at SS, on the AXI ready inputs, `fetch_ready` and the AXI data ports.
+  Every AXI wire crosses an upper partition on M7 for about 205 um before its
+  first cell, and every port path pays the derates on about 485 ps of clock
+  latency. The same wires give the slew misses.
+- The top's router markers: those at the partitions' pin edges, and those in
+  the fetch pins' field at the west edge with the 14 shorts that DRC and LVS
+  report.
+- The sign-off command's timing audit at the top did not finish within its
+  time-out, so clocks, sdc, constrained and exceptions were not judged there;
+  the configuration now gives it more time.
+- The top's static drop at its bumps: the floorplan's list of bump feed points
+  misses the M9 straps, so only the edge-fed figure (26 %) exists.
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
@@ -77,7 +93,7 @@ Verilator, and closes on a count of passed and failed runs. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make flow` | synthesis, floorplan, grid, scan, placement, clock tree, routing and GDS of both levels, the partition's views and the floorplan check |
+| `make flow` | synthesis, floorplan, grid, scan, placement, clock tree, routing, the top's timing ECO and GDS of both levels, the partition's views and the floorplan check |
 | `make stage-check` | setup slack and router markers of each level's placement and routing |
 | `make equivalence` | proves the routed netlist of each level equal to its RTL |
 | `make sim-all` | every bench run in Verilator and in the four-state simulator |
