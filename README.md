@@ -22,23 +22,23 @@ holds the records.
 |---|---|---|
 | Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command's timing, both modes, SS, TT and FF | bank_full_2, acd979a |
 | | `nordend_rfc`: -49.9 ps placed, -63.7 ps routed and extracted | route_top_10, f93ed20 |
-| | `nordend_rfc` in the sign-off command: -87.7 ps at SS, -13.5 ps at TT | top_full_2 |
-| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +1.5 ps in the sign-off command | bank_full_2; top_full_2 |
+| | `nordend_rfc` in the sign-off command: -87.7 ps at SS, -13.5 ps at TT | top_full_2, f93ed20 |
+| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +1.5 ps in the sign-off command | bank_full_2, acd979a; top_full_2, f93ed20 |
 | Flat timing across both levels, both modes | func SS setup -96.4 ps, FF hold +1.9 ps; shift met (+2812 ps, +1.9 ps) | flat_2, f600b6c |
-| 8 fetch words a cycle | 8000 per 1000 cycles, RTL and the partition's netlists | bench `workload`; bank_full_2 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, RTL and the partition's netlists | bench `workload`; bank_full_2 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, with the partition's synthesised and final netlists in all eight copies, and with the top's netlists around the partitions' RTL | bench `latency`; bank_full_2; top_full_2 |
-| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 5.0 % | route_3; route_top_10 |
+| 8 fetch words a cycle | 8000 per 1000 cycles, RTL and the partition's netlists | bench `workload` and bank_full_2, acd979a |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, RTL and the partition's netlists | bench `workload` and bank_full_2, acd979a |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, with the partition's synthesised and final netlists in all eight copies, and with the top's netlists around the partitions' RTL | bench `latency` and bank_full_2, acd979a; top_full_2, f93ed20 |
+| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 5.0 % | route_3, acd979a; route_top_10, f93ed20 |
 | Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
-| Channels at most 12 um | 11.664 um | route_top_10 |
-| Band wire demand at most 70 % at every cut | 52 to 63 % | route_top_10 |
-| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top on M2-M7 | route_3, route_top_10 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 159 in the flow, 84 in the sign-off command's check, 14 of them shorts | route_3; route_top_10, top_full_2 |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top not measured at its bumps (26 % fed only at the die's east and west edges) | bank_full_2; top_full_2 |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top 372.7 mW, 276.0 mW of it in the partitions (estimates) | bank_full_2; top_full_2 |
-| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 20 DRC markers and 14 shorts, all at the west edge | bank_full_2; top_full_2 |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_2; synthesis_1 |
-| SIGNOFF PASS at both levels | partition: PASS; top: FAIL on routing, ir, drc, lvs, slack, electrical, and on clocks, sdc, constrained and exceptions, whose audit timed out | bank_full_2; top_full_2 |
+| Channels at most 12 um | 11.664 um | route_top_10, f93ed20 |
+| Band wire demand at most 70 % at every cut | 52 to 63 % | route_top_10, f93ed20 |
+| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_10, f93ed20 |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 159 in the flow, 84 in the sign-off command's check, 14 of them shorts | route_3, acd979a; route_top_10 and top_full_2, f93ed20 |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top not measured at its bumps (26 % fed only at the die's east and west edges) | bank_full_2, acd979a; top_full_2, f93ed20 |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top 372.7 mW, 276.0 mW of it in the partitions (estimates) | bank_full_2, acd979a; top_full_2, f93ed20 |
+| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 20 DRC markers and 14 shorts, all at the west edge | bank_full_2, acd979a; top_full_2, f93ed20 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_2, acd979a; synthesis_1, a74bd9d and 4ccdd48 |
+| SIGNOFF PASS at both levels | partition: PASS; top: FAIL on routing, ir, drc, lvs, slack, electrical, and on clocks, sdc, constrained and exceptions, whose audit timed out | bank_full_2, acd979a; top_full_2, f93ed20 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates.
