@@ -85,8 +85,8 @@ $(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.fingerprint
 	$(call layout,flow/rfc_bank.cts.tcl,$(BANK_DIR),cts,CORNERS="$(REPAIR_CORNERS)")
 
 $(BANK_DIR)/route.fingerprint: $(BANK_DIR)/cts.odb constraints/rfc_bank.func.sdc flow/rfc_bank.route.tcl \
-		flow/libraries.tcl FORCE
-	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
+		flow/final_outputs.tcl flow/libraries.tcl FORCE
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ABSTRACT_ARGS))
 $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_FINAL)/rfc_bank.lef &: $(BANK_DIR)/route.fingerprint
 	@mkdir -p $(BANK_FINAL)
 	$(call layout,flow/rfc_bank.route.tcl,$(BANK_DIR),route,CORNERS="$(REPAIR_CORNERS)")
@@ -162,7 +162,8 @@ $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef &: $(TOP_DIR)/route.fingerprint
 
 # The timing ECO on the extracted routed layout, then fill, gives the final database.
 $(TOP_DIR)/eco.fingerprint: $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef constraints/nordend_rfc.func.sdc \
-		flow/nordend_rfc.eco.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.eco.tcl flow/final_outputs.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) \
+		$(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco.fingerprint
 	$(call layout,flow/nordend_rfc.eco.tcl,$(TOP_DIR),eco,$(TOP_REPAIR_BLOCKS))

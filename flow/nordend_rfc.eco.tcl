@@ -1,4 +1,5 @@
 source flow/nordend_rfc.session.tcl
+source flow/final_outputs.tcl
 open_routed_stage detail.odb
 foreach library_corner $corners {
     read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}] $build_dir/detail.spef
@@ -31,7 +32,6 @@ repair_timing -hold -hold_margin 0
 set_dont_use $hold_cells
 
 set locked {}
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
@@ -44,13 +44,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $cells_before $name]} {
+        set unchanged [expr {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
         dict unset cells_before $name
-        continue
+        if {$unchanged} continue
     }
-    if {[dict exists $cells_before $name]} { dict unset cells_before $name }
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed_nets [$net getName] 1 }
@@ -76,26 +77,11 @@ detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M2 -top_
 check_antennas -report_file $build_dir/eco.antenna.rpt
 
 # FILL
-set fillers {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
-}
-filler_placement $fillers
-global_connect
-check_placement
+place_fill
 drt::check_drc -output_file $build_dir/final.drc.rpt
 
 # OUTPUTS
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $build_dir/final.v
+write_final_outputs $build_dir
 
 # REPORTS
 # The one extraction is read for each corner, so that the fast corner's hold sees it too. Shorts

@@ -49,7 +49,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set joined 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach term [$net getITerms] {
         set buffer [$term getInst]
         if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} continue
@@ -58,9 +58,10 @@ foreach port [$block getBTerms] {
             if {$far_net eq "NULL" || $far_net eq $net || [$far_net getSigType] ne "SIGNAL"} continue
             foreach far [$far_net getITerms] {
                 set group [[$far getInst] getGroup]
-                if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+                if {$group ne "NULL"} {
                     $group addInst $buffer
                     incr joined
+                    break
                 }
             }
         }

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/final_outputs.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/cts.odb
@@ -39,33 +40,19 @@ detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -to
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # FILL
-# Decaps and fillers of both flavours close the gaps beside the cells.
-set fillers {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
-}
-filler_placement $fillers
-global_connect
-check_placement
+place_fill
 drt::check_drc -output_file $build_dir/final.drc.rpt
 
 # OUTPUTS
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $build_dir/final.v
+write_final_outputs $build_dir
 
 # ABSTRACT
 # Closing each layer in use over the whole partition also closed it over the pins and 0.023 um
 # past the edge, and the top's router then counted a short at almost every pin (9,130 in all).
-# The outer micron keeps its own shapes instead, and the merged shapes close the rest.
-write_abstract_lef -edge_detail 1.0 $build_dir/final/rfc_bank.lef
+# The outer micron keeps its own shapes instead (the layout's options, ABSTRACT_ARGS), and the
+# merged shapes close the rest.
+set abstract_args [expr {[info exists ::env(ABSTRACT_ARGS)] ? $::env(ABSTRACT_ARGS) : ""}]
+write_abstract_lef {*}$abstract_args $build_dir/final/rfc_bank.lef
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
