@@ -50,10 +50,10 @@ nordend_rfc-equivalence: $(EQUIVALENCE_DIR)/nordend_rfc/result $(EQUIVALENCE_DIR
 EQUIVALENCE_BANK_DATABASE ?= $(BANK_DIR)/final.odb
 EQUIVALENCE_TOP_DATABASE ?= $(TOP_DIR)/final.odb
 
-$(EQUIVALENCE_DIR)/rfc_bank/layout.v: $(EQUIVALENCE_BANK_DATABASE) flow/write_netlist.tcl flow/libraries.tcl
+$(EQUIVALENCE_DIR)/rfc_bank/layout.v: $(EQUIVALENCE_BANK_DATABASE) flow/write_netlist.tcl flow/final_outputs.tcl flow/libraries.tcl
 	$(call layout,flow/write_netlist.tcl,$(@D),netlist,THREADS=$(EQUIVALENCE_THREADS) DATABASE=$< NETLIST_OUT=$@)
 
-$(EQUIVALENCE_DIR)/nordend_rfc/layout.v: $(EQUIVALENCE_TOP_DATABASE) flow/write_netlist.tcl flow/libraries.tcl
+$(EQUIVALENCE_DIR)/nordend_rfc/layout.v: $(EQUIVALENCE_TOP_DATABASE) flow/write_netlist.tcl flow/final_outputs.tcl flow/libraries.tcl
 	$(call layout,flow/write_netlist.tcl,$(@D),netlist,THREADS=$(EQUIVALENCE_THREADS) DATABASE=$< NETLIST_OUT=$@)
 
 # The scan chains end on scan_out, which the RTL ties low or passes through, so the
