@@ -118,7 +118,11 @@ it has 353 ps from the clock edge to the pin (673.4 - 300 - 20 ps).
 
 The macro's share of static IR drop is 2.0 % in the top and 1.0 % inside each
 partition, 3 % per rail in all. The chip grid must feed it at the bump
-footprints, 16 um pads on a 50 um pitch for each rail, VDD and VSS interleaved.
+footprints, 16 um pads on a 50 um pitch for each rail, VDD and VSS interleaved:
+VDD bumps centred at (37.5 + 50i, 37.5 + 50j) um and VSS bumps at
+(12.5 + 50i, 12.5 + 50j) um from the macro's south-west corner, 77 and 84 of
+them within the outline. The macro's M8 and M9 straps, 1.6 um wide, repeat every
+10 um for each rail, so that every bump lands where two straps of its rail cross.
 The SRAM power behind these figures is an estimate of 3 mW per macro.
 
 Scan

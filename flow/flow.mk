@@ -175,9 +175,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BANK_DIR)/final.gds $(BANK_ABSTRACT
 		$(addprefix --lef ,$(GDS_LEFS) $(BANK_ABSTRACT)) $(addprefix --gds ,$(GDS_CELLS)) --block-gds $(BANK_DIR)/final.gds \
 		--allow-empty 'fakeram*' --output $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 
+# BUMP FEED POINTS
+# The top's static drop analysis is fed at its bumps, which the floorplan's M8 and M9 straps
+# locate. The committed list in signoff/ must be the one that the floorplan gives.
+# The bump array is the plan's: 16 um pads, 50 um apart for each rail, VDD and VSS interleaved.
+BUMP_SOURCES := signoff/nordend_rfc.bumps.toml
+BUMP_ARRAY := --bump VDD 37.5 37.5 --bump VSS 12.5 12.5 --pitch 50 --size 16
+.PHONY: bump-sources
+bump-sources: $(TOP_DIR)/floorplan.odb
+	python3 scripts/bump_sources.py $(TOP_DIR)/floorplan.def $(BUMP_ARRAY) --output $(BUMP_SOURCES)
+
 # FLOORPLAN CHECK
 # The partition is checked routed, where its utilization binds.
 floorplan-check: $(BANK_DIR)/final.def $(TOP_DIR)/place.odb
+	python3 scripts/bump_sources.py $(TOP_DIR)/floorplan.def $(BUMP_ARRAY) --output $(TOP_DIR)/bumps.toml
+	@cmp -s $(TOP_DIR)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) differs from the floorplan's bumps: run make bump-sources"; exit 1; }
 	python3 scripts/check_floorplan.py rfc_bank --def $(BANK_DIR)/final.def \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -99,8 +99,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # POWER GRID
 # The band has rails on M1 and M2 and straps on M5 and M6; M7 straps run over the whole die and
 # land on the partitions' M6 straps. M8 and M9 carry the supply from the bumps, which sit on a
-# 50 um pitch for each rail with VDD and VSS interleaved. Each rail's M8 and M9 straps repeat
-# at the bump pitch, so that every bump of a rail sits where two of its straps cross.
+# 50 um pitch for each rail with VDD and VSS interleaved: VDD at (37.5, 37.5) and VSS at
+# (12.5, 12.5), each every 50 um. Each rail's M8 and M9 straps repeat every 10 um, so that
+# every bump sits where two straps of its rail cross; the static drop analysis takes its feed
+# points there (make bump-sources). With straps only at the bumps' 50 um pitch, the drop read
+# 3.4 % on VDD and 2.4 % on VSS (run top_ir_3), worst 22 to 33 um from the nearest M8 or M9
+# strap of the rail.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -111,11 +115,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-set bump_pitch 50.0
-set bump_strap 1.6
-set bump_offset 12.5
-add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing [expr {$bump_pitch / 2 - $bump_strap}] -pitch $bump_pitch -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing [expr {$bump_pitch / 2 - $bump_strap}] -pitch $bump_pitch -offset $bump_offset
+set upper_pitch 10.0
+set upper_strap 1.6
+set upper_offset 2.5
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $upper_strap -spacing [expr {$upper_pitch / 2 - $upper_strap}] \
+        -pitch $upper_pitch -offset $upper_offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -128,24 +134,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [$partition_master getName] -halo 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
-
-# BUMPS
-# Feed points for the static drop analysis: the centre of each bump and two points 6 um either
-# side of it along its M9 strap, all within the 16 um footprint.
-set bumps [open $build_dir/bumps.tsv w]
-puts $bumps "net\tlayer\tx\ty"
-set first_strap [expr {$bump_offset + $bump_strap / 2}]
-for {set x $first_strap} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
-    set column [expr {round(($x - $first_strap) / ($bump_pitch / 2))}]
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    for {set y [expr {$first_strap + ($column % 2) * $bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-        foreach along {-6.0 0.0 6.0} {
-            set point_y [expr {$y + $along}]
-            if {$point_y > 0 && $point_y < $die_height} { puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net $x $point_y] }
-        }
-    }
-}
-close $bumps
 
 # PINS
 # Fetch ports on the west and writeback ports on the east, both within the band's span, with

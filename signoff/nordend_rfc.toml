@@ -1,4 +1,4 @@
-include = "signoff/nordend_rfc.limits.toml"
+include = ["signoff/nordend_rfc.limits.toml", "signoff/nordend_rfc.bumps.toml"]
 design = "designs/nordend_rfc.json"
 
 # The timing audit of the func mode at SS had not finished after 60 minutes at patience 3 in run
