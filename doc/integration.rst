@@ -87,8 +87,18 @@ placer from the placed logic, and the abstract gives each pin's place.
   together in an 8 um window at the middle of the span, because ``fetch_ready``
   is combinational and has the tightest path of the macro.
 * East: the writeback pins within the band's span.
-* North: every AXI pin on M7 over the third column, above the AXI logic in the
-  band.
+* North, west to east, on M7 over the second and third columns, each on a free
+  track about one in four, clear of the M7 straps: ``axi_rdata[127:0]``,
+  ``axi_rvalid``, ``axi_rready``, ``axi_rresp``, ``axi_rlast``,
+  ``axi_rdata[255:128]``, then the read address channel (``axi_arvalid``,
+  ``axi_arready``, ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,
+  ``axi_arburst``, ``axi_arcache``, ``axi_arprot``), the response
+  (``axi_bvalid``, ``axi_bready``, ``axi_bresp``), ``axi_awaddr[19:0]``,
+  ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[39:20]`` and the other write
+  address fields, and ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``,
+  ``axi_wvalid``, ``axi_wready``, ``axi_wlast``, ``axi_wstrb[31:16]``,
+  ``axi_wdata[255:128]``. Each ready pin stands in the middle of the data that
+  it loads.
 * South: ``clk`` at the middle of the edge, and the ring, reset and scan pins
   elsewhere along it.
 

@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
     dict set cell_nets [$inst getName] $nets
 }
 
+# The sign-off's own extraction read the same wires some 7 % heavier, and its setup slack came out
+# 24 ps below this stage's (run top_full_2), so the setup repair aims 20 ps above zero.
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 20
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0
 set_dont_use $hold_cells

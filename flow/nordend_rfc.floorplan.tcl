@@ -212,11 +212,63 @@ foreach term [$block getBTerms] {
     if {[regexp {^(ring_|scan_|clk$|rst_n$)} $name]} { lappend south_ports $name }
 }
 
-# The AXI pins stand over the third column, where the fill, drain and AXI logic is placed, so
-# that their wires come straight down on M7 and add nothing to the band's cuts.
+# The AXI pins stand over the second and third columns, west of and over the fill, drain and AXI
+# logic, so that their wires come straight down on M7 to the port registers below them. Packed
+# on neighbouring tracks over the third column alone, a wire's coupling to both neighbours doubled
+# its capacitance (26 fF alone, 56 fF between two), and the ports' specified driver then missed
+# the slew limit and the cycle. Here each pin takes a free M7 track clear of the straps, about one
+# in four, in channel order: read data with the read handshake in its middle, the read address,
+# the response, and the write address and data with each ready pin in the middle of the data it
+# loads.
 set memory_west [expr {$margin + 2 * $column_pitch - $channel / 2}]
 set memory_east [expr {$memory_west + $column_pitch}]
-set_io_pin_constraint -pin_names $north_ports -region top:$memory_west-$memory_east
+set axi_west [expr {$margin + $column_pitch - $channel / 2}]
+proc bus {name width {first 0}} {
+    set names {}
+    for {set bit $first} {$bit < $first + $width} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+set axi_pins [concat [bus axi_rdata 128] axi_rvalid axi_rready [bus axi_rresp 2] axi_rlast [bus axi_rdata 128 128] \
+    axi_arvalid axi_arready [bus axi_araddr 40] [bus axi_arlen 8] [bus axi_arsize 3] [bus axi_arburst 2] \
+    [bus axi_arcache 4] [bus axi_arprot 3] axi_bvalid axi_bready [bus axi_bresp 2] \
+    [bus axi_awaddr 20] axi_awvalid axi_awready [bus axi_awaddr 20 20] [bus axi_awlen 8] [bus axi_awsize 3] \
+    [bus axi_awburst 2] [bus axi_awcache 4] [bus axi_awprot 3] \
+    [bus axi_wdata 128] [bus axi_wstrb 16] axi_wvalid axi_wready axi_wlast [bus axi_wstrb 16 16] [bus axi_wdata 128 128]]
+if {[lsort $axi_pins] ne [lsort [lmap name $north_ports { string map {\\ {}} $name }]]} {
+    error "AXI pins: the list of [llength $axi_pins] names differs from the [llength $north_ports] AXI ports"
+}
+# The M7 straps end 3 um short of the north edge, under the pins' wires on their way down.
+set top_edge [$block getDieArea]
+set strap_reach [ord::microns_to_dbu 10.0]
+set vertical_straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7" || [$wire yMax] < [$top_edge yMax] - $strap_reach} continue
+            lappend vertical_straps [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]
+        }
+    }
+}
+set axi_slots {}
+set offset 0.016
+set pitch 0.064
+for {set track [expr {int(ceil(($axi_west - $offset) / $pitch))}]} {$offset + $track * $pitch <= $memory_east} {incr track} {
+    set x [expr {$offset + $track * $pitch}]
+    set free 1
+    foreach {low high} $vertical_straps {
+        if {$x > $low - $strap_clearance && $x < $high + $strap_clearance} { set free 0; break }
+    }
+    if {$free} { lappend axi_slots [format %.3f $x] }
+}
+set slot_step [expr {double([llength $axi_slots]) / [llength $axi_pins]}]
+puts [format "AXI pins: %d on %d free M7 tracks, one in %.2f" [llength $axi_pins] [llength $axi_slots] $slot_step]
+set index 0
+foreach name $axi_pins {
+    set x [lindex $axi_slots [expr {int(($index + 0.5) * $slot_step)}]]
+    place_pin -pin_name $name -layer M7 -location [list $x $die_height] -force_to_die_boundary
+    incr index
+}
 
 # The clock port stands in the middle of the south edge, below the channel between the second and
 # third columns, so that the clock tree and the partitions' branch start from the die's centre line.
@@ -250,12 +302,12 @@ set fetch_bottom [expr {$band_lower + $near_stage_depth}]
 set fetch_top [expr {$band_upper - $near_stage_depth}]
 
 # PORT REGISTERS
-# The registers that the AXI read data and responses land in share the strip in front of bank 5,
-# right below the AXI pins, so that the wires down from the north edge end at them. The other
-# registers at AXI ports, those behind the ready inputs and those that drive the outputs, stand in
-# a strip of their own just below it, and the writeback ports' registers in a strip along the
-# east edge. In the hub regions they stood up to 100 um from the band's edge, and every port path
-# paid that wire and a fanout tree across it.
+# Every register at an AXI port, those that the read data and responses land in, those behind the
+# ready inputs and those that drive the outputs, stands in a strip right below the band stages of
+# banks 3 and 5, under the span of the AXI pins, so that the wires down from the north edge end
+# at them. The writeback ports' registers stand in a strip along the east edge. In the hub regions
+# they stood up to 100 um from the band's edge, and every port path paid that wire and a fanout
+# tree across it.
 set registers [dict create]
 foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
 proc register_patterns {cells} {
@@ -287,7 +339,7 @@ set regions [list \
         {u_fetch_hub.* gen_band?0?.u_return_stage_far.* gen_band?1?.u_return_stage_far.* u_reset_tree.top_rst_n*} \
     memory_hub [list $memory_west $hub_bottom $memory_east $axi_bottom] \
         {u_memory_hub.u_fill.* u_memory_hub.u_merge.* u_memory_hub.u_writer.* u_top_regs.* u_ring_node.*} \
-    axi_ports [list $memory_west $axi_bottom $memory_east $hub_top] $axi_registers \
+    axi_ports [list $axi_west $axi_bottom $memory_east $hub_top] [concat $capture_registers $axi_registers] \
     writeback_hub [list $memory_east $hub_bottom $writeback_west $hub_top] {u_memory_hub.u_writeback.*} \
     writeback_ports [list $writeback_west $hub_bottom $die_width $hub_top] $writeback_registers]
 for {set bank 0} {$bank < 8} {incr bank} {
@@ -302,7 +354,6 @@ for {set bank 0} {$bank < 8} {incr bank} {
     foreach stage {fetch_stage fill_stage writeback_stage credit_stage drain_stage return_stage_near} {
         lappend stages "gen_band?$bank?.u_$stage.*"
     }
-    if {$bank == 5} { lappend stages {*}$capture_registers }
     lappend regions band_$bank $box $stages
 }
 

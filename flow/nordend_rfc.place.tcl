@@ -69,10 +69,86 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers: $joined joined a region"
 
+# FETCH RETURN BUFFERS
+# The fetch pins stand on every second track or so of the west edge, and the placer left the
+# buffers of the return outputs up to 40 um from their pins along the edge, where the wires then
+# ran side by side on M3 to M7 and the router left shorts among them (run route_top_11). Each
+# return output's buffer now takes the row at its pin's height, packed from the edge inwards,
+# next row out where one is full. The rows within 12 um of the handshake pins stay free for the
+# request registers and arbiters there: with every fetch port's buffer at the edge, input and
+# output, the router could not finish beside the handshake pins (run route_top_13). The buffers
+# stay firm through the global placement and are legal from the start.
+proc place_edge_buffers {patterns depth clear_low clear_high} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $depth]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] != 0 || ([$box yMax] > $clear_low && [$box yMin] < $clear_high)} continue
+        dict set rows [$box yMin] [list $row {}]
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $reach || ![dict exists $rows [$box yMin]]} continue
+        lassign [dict get $rows [$box yMin]] row taken
+        dict set rows [$box yMin] [list $row [lappend taken [list [$box xMin] [$box xMax]]]]
+    }
+    set row_bottoms [lsort -integer [dict keys $rows]]
+    set first_row [lindex $row_bottoms 0]
+    set row_height [expr {[lindex $row_bottoms 1] - $first_row}]
+    set placed 0
+    foreach port [$block getBTerms] {
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$port getName]]} { set wanted 1 }
+        }
+        if {!$wanted} continue
+        lassign [$port getFirstPinLocation] found pin_x pin_y
+        set buffer NULL
+        foreach term [[$port getNet] getITerms] {
+            if {[regexp {^(input|output)[0-9]+$} [[$term getInst] getName]]} { set buffer [$term getInst] }
+        }
+        if {!$found || $buffer eq "NULL"} continue
+        set width [[$buffer getMaster] getWidth]
+        set home [expr {$pin_y - ($pin_y - $first_row) % $row_height}]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+            set bottom [expr {$home + $step * $row_height}]
+            if {![dict exists $rows $bottom]} continue
+            lassign [dict get $rows $bottom] row taken
+            set x 0
+            foreach interval [lsort -integer -index 0 $taken] {
+                if {$x + $width <= [lindex $interval 0]} break
+                set x [expr {max($x, int(ceil(double([lindex $interval 1]) / $site_width)) * $site_width)}]
+            }
+            if {$x + $width > $reach} continue
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $x $bottom
+            $buffer setPlacementStatus FIRM
+            dict set rows $bottom [list $row [lappend taken [list $x [expr {$x + $width}]]]]
+            incr placed
+            break
+        }
+    }
+    puts "edge buffers: $placed of the $patterns ports at their pins"
+}
+set handshake_y [lmap port [get_ports {fetch_valid* fetch_ready*}] {
+    lindex [[$block findBTerm [get_full_name $port]] getFirstPinLocation] 2
+}]
+set clearance [ord::microns_to_dbu 12.0]
+place_edge_buffers {fetch_rdata* fetch_rvalid*} 8.0 \
+    [expr {[tcl::mathfunc::min {*}$handshake_y] - $clearance}] [expr {[tcl::mathfunc::max {*}$handshake_y] + $clearance}]
+
 # Cells that repair adds within the placer would join no region, so the placer only weights nets
 # here, and repair follows once the regions are gone.
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 remove_placement_regions
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # FETCH READY
 # fetch_ready is the one output that logic drives, from the request registers through the bank
