@@ -138,11 +138,9 @@ pdngen
 # PINS
 # Fetch ports on the west and writeback ports on the east, both within the band's span, with
 # each fetch port's data bits together; AXI on the north, and ring, scan, clocks and resets on the
-# south, where the wires cross the partitions on M7. Grouped writeback ports found no run of
-# free slots on one layer at the east edge, so place_pins orders them freely there.
+# south, where the wires cross the partitions on M7.
 set band_bottom [expr {$margin + $partition_height + 1.0}]
 set band_top [expr {$upper_y - 1.0}]
-set east_region right:$band_bottom-$band_top
 
 # The handshake pins of all fetch ports stand together at the middle of the west edge, next to
 # the request registers and arbiters, since fetch_ready is combinational from them.
@@ -165,30 +163,39 @@ for {set port 0} {$port < 8} {incr port} {
 }
 set handshake_low [expr {$handshake_middle - $handshake_span - 0.2}]
 set handshake_high [expr {$handshake_middle + $handshake_span + 0.2}]
-set straps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire xMin] > 0} continue
-            lappend straps [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
-        }
-    }
-}
+
+# Free M4 and M6 tracks along the west or east edge within the band's span, outside a window
+# and clear of the M6 supply straps, from south to north.
 set strap_clearance 0.12
-set slots {}
-foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
-    for {set track [expr {int(ceil(($band_bottom - $offset) / $pitch))}]} {$offset + $track * $pitch <= $band_top} {incr track} {
-        set y [expr {$offset + $track * $pitch}]
-        if {$y > $handshake_low && $y < $handshake_high} continue
-        set free 1
-        foreach {low high} $straps {
-            if {$layer eq "M6" && $y > $low - $strap_clearance && $y < $high + $strap_clearance} { set free 0; break }
+proc edge_pin_slots {side skip_low skip_high} {
+    global block band_bottom band_top strap_clearance
+    set edge_x [expr {$side eq "west" ? 0 : [[$block getDieArea] xMax]}]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+                if {[$wire xMin] > $edge_x || [$wire xMax] < $edge_x} continue
+                lappend straps [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
+            }
         }
-        if {$free} { lappend slots [list [format %.3f $y] $layer] }
     }
+    set slots {}
+    foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+        for {set track [expr {int(ceil(($band_bottom - $offset) / $pitch))}]} {$offset + $track * $pitch <= $band_top} {incr track} {
+            set y [expr {$offset + $track * $pitch}]
+            if {$y > $skip_low && $y < $skip_high} continue
+            set free 1
+            foreach {low high} $straps {
+                if {$layer eq "M6" && $y > $low - $strap_clearance && $y < $high + $strap_clearance} { set free 0; break }
+            }
+            if {$free} { lappend slots [list [format %.3f $y] $layer] }
+        }
+    }
+    return [lsort -real -index 0 $slots]
 }
-set slots [lsort -real -index 0 $slots]
+set slots [edge_pin_slots west $handshake_low $handshake_high]
 set slot_step [expr {double([llength $slots]) / [llength $fetch_pins]}]
 puts [format "fetch pins: %d on %d free M4 and M6 tracks, one in %.2f" [llength $fetch_pins] [llength $slots] $slot_step]
 set index 0
@@ -198,10 +205,23 @@ foreach name $fetch_pins {
     incr index
 }
 
+# The writeback pins stand the same way on the east edge, port by port from the south, each
+# port's handshake pins ahead of its data. Left to the pin placer, all 708 stood within 60 um
+# of the band's middle, one on every third track, and the router left shorts among them and
+# the writeback registers there (run route_top_16).
+set writeback_pins {}
 for {set port 0} {$port < 4} {incr port} {
-    set names [list "wb_valid\[$port\]" "wb_ready\[$port\]"]
-    for {set bit [expr {176 * $port}]} {$bit < 176 * $port + 176} {incr bit} { lappend names "wb_data\[$bit\]" }
-    set_io_pin_constraint -pin_names $names -region $east_region
+    lappend writeback_pins "wb_valid\[$port\]" "wb_ready\[$port\]"
+    for {set bit [expr {176 * $port}]} {$bit < 176 * $port + 176} {incr bit} { lappend writeback_pins "wb_data\[$bit\]" }
+}
+set east_slots [edge_pin_slots east 0 0]
+set east_step [expr {double([llength $east_slots]) / [llength $writeback_pins]}]
+puts [format "writeback pins: %d on %d free M4 and M6 tracks, one in %.2f" [llength $writeback_pins] [llength $east_slots] $east_step]
+set index 0
+foreach name $writeback_pins {
+    lassign [lindex $east_slots [expr {int(($index + 0.5) * $east_step)}]] y layer
+    place_pin -pin_name $name -layer $layer -location [list $die_width $y] -force_to_die_boundary
+    incr index
 }
 set north_ports {}
 set south_ports {}
