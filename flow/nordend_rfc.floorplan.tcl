@@ -206,7 +206,7 @@ foreach name $fetch_pins {
 }
 
 # The writeback pins stand the same way on the east edge, port by port from the south, each
-# port's handshake pins ahead of its data. Left to the pin placer, all 708 stood within 60 um
+# port's handshake pins ahead of its data. Left to the pin placer, all 712 stood within 70 um
 # of the band's middle, one on every third track, and the router left shorts among them and
 # the writeback registers there (run route_top_16).
 set writeback_pins {}
