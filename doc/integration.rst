@@ -78,15 +78,18 @@ free of cells. Layers M8 and M9 carry power.
 Pin order
 ---------
 
-The fetch pins follow a fixed order. The other edges are ordered by the pin
-placer from the placed logic, and the abstract gives each pin's place.
+The fetch, writeback and AXI pins follow a fixed order. The south edge is
+ordered by the pin placer from the placed logic, and the abstract gives each
+pin's place.
 
 * West, south to north: ports 0 to 7, each as ``fetch_rvalid``, ``fetch_req``
   and ``fetch_rdata`` in bit order, on about every second free M4 or M6 track of
   the band's span. ``fetch_valid`` and ``fetch_ready`` of all eight ports stand
   together in an 8 um window at the middle of the span, because ``fetch_ready``
   is combinational and has the tightest path of the macro.
-* East: the writeback pins within the band's span.
+* East, south to north: ports 0 to 3, each as ``wb_valid``, ``wb_ready`` and
+  ``wb_data`` in bit order, on about every eighth free M4 or M6 track of the
+  band's span.
 * North, west to east, on M7 over the second and third columns, each on a free
   track about one in four, clear of the M7 straps: ``axi_rdata[127:0]``,
   ``axi_rvalid``, ``axi_rready``, ``axi_rresp``, ``axi_rlast``,
