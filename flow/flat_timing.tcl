@@ -25,4 +25,13 @@ set summary [open $prefix.summary.rpt w]
 puts $summary "wns max [format %.2f [sta::worst_slack -max]]"
 puts $summary "tns max [format %.2f [sta::total_negative_slack -max]]"
 puts $summary "worst slack min [format %.2f [sta::worst_slack -min]]"
+
+# The port budgets count from the mean clock arrival, which here takes in every register inside
+# the partitions as well, so the port paths are judged against another reference than the
+# top's own. Paths from register to register, across the partitions' edges too, are given apart.
+foreach {side label} {max setup min hold} {
+    set path [lindex [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+        -path_delay $side -sort_by_slack] 0]
+    puts $summary "register to register $label [format %.2f [get_property $path slack]]"
+}
 close $summary
