@@ -31,6 +31,20 @@ route_top_9    f93ed20+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9 
 route_top_10   f93ed20   nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
 flat_2         f600b6c   both, flat   func SS/FF       -96.4     -24.6     +1.9       --        --      --
 top_full_2     f93ed20   nordend_rfc  full sign-off    -87.7     -23.2     +1.5       --        84      --
+route_top_11   ab9928e+  nordend_rfc  routed, ECO      -40.6     -3.40     +6.8       0         196     156,144
+route_top_12   ab9928e+  nordend_rfc  routed, ECO      -60.0     -13.9     +7.4       0         1,462   156,456
+route_top_13   ab9928e+  nordend_rfc  routed, ECO      -16.7     -2.19     +6.2       0         845     156,377
+route_top_14   ab9928e+  nordend_rfc  routed, ECO      -34.7     -8.92     +6.0       0         97      156,453
+route_top_15   ab9928e+  nordend_rfc  routed, ECO      -34.2     -3.06     +6.1       0         126     156,585
+route_top_16   a71c877   nordend_rfc  routed, ECO      -5.9      -0.009    +7.0       0         322     156,593
+route_top_17   a71c877+  nordend_rfc  routed, ECO      +0.0      0         +5.9       0         288     156,591
+route_top_18   a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         102     156,234
+route_top_19   a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         106     156,234
+route_top_20   a71c877+  nordend_rfc  routed, ECO      -5.9      -0.014    +7.0       0         314     156,552
+route_top_21   8f8b04b   nordend_rfc  routed, ECO      +0.0      0         +6.3       0         119     156,469
+top_se_16      a71c877   nordend_rfc  sign-off timing  +2.1      0         +6.7       --        --      --
+flat_3         8f8b04b   both, flat   func SS/FF       -31.8     -1.11     -20.9      --        --      --
+top_full_3     8f8b04b   nordend_rfc  sign-off, part   -33.1     -0.222    +5.6       --        34      --
 =============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -42,8 +56,12 @@ sign-off run on the routed partition* (``bank_full_1``), *Second routed top,
 buffered partition ports* (``route_2`` and ``route_top_2``), *First sign-off run
 on the top* (``top_full_1``), *Top clock branch, port registers and the
 post-route ECO* (``route_top_3`` to ``route_top_10``), *Partition signed off*
-(``bank_full_2``), *Flat timing on the final layouts* (``flat_2``) and *Full
-sign-off run on the top* (``top_full_2``). A ``+0.0`` setup figure is the flow's
+(``bank_full_2``), *Flat timing on the final layouts* (``flat_2``), *Full
+sign-off run on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
+bump-fed grid and the top's timing audit* (``route_top_11`` to ``route_top_21``,
+``top_ir_3``, ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
+timing on the layouts of route_top_21* (``flat_3``) and *Full sign-off run on
+the top, bump-fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
 own report, which prints met slack as zero. The overflow of ``route_top_1`` is
 that of the incremental route after repair; its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes

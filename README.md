@@ -8,37 +8,39 @@ blocks from four writeback ports on their way to memory through one 256-bit AXI4
 manager. It is built in ASAP7 at 1.485 GHz as eight copies of the hardened bank
 partition `rfc_bank` around the top `nordend_rfc`.
 
-![Routed top level, run route_top_10, with 159 router violations still open](runs/nordend_rfc_route_10.png)
+![Routed top level, run route_top_21, with 119 router violations still open](runs/nordend_rfc_route_21.png)
 
 ## Targets and results
 
 The partition is signed off: the sign-off command passes in full on it (run
-bank_full_2). The top is not signed off. It has had a full run of the command
-(top_full_2), which failed on its timing, slew, routing, DRC and LVS, and every
-miss stands in `signoff/pending`. Each figure names its run and commit; `runs/`
-holds the records.
+bank_full_2). The top is not signed off. Its latest full run of the command
+(top_full_3, on the layout of route_top_21) fails on setup at SS, slew, the
+port buffers, routing and LVS; its DRC and its timing audit had not finished
+at this commit. Every miss stands in `signoff/pending`. Each figure names its run and commit; `runs/` holds the
+records.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
 | Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command's timing, both modes, SS, TT and FF | bank_full_2, acd979a |
-| | `nordend_rfc`: -49.9 ps placed, -63.7 ps routed and extracted | route_top_10, f93ed20 |
-| | `nordend_rfc` in the sign-off command: -87.7 ps at SS, -13.5 ps at TT | top_full_2, f93ed20 |
-| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +1.5 ps in the sign-off command | bank_full_2, acd979a; top_full_2, f93ed20 |
-| Flat timing across both levels, both modes | func SS setup -96.4 ps, FF hold +1.9 ps; shift met (+2812 ps, +1.9 ps) | flat_2, f600b6c |
+| | `nordend_rfc`: met placed, and met routed and extracted in the flow (worst clock path +15.0 ps) | route_top_21, 8f8b04b |
+| | `nordend_rfc` in the sign-off command: -33.1 ps at SS on 69 of 66,512 endpoints (`axi_rdata` into its capture registers); TT and FF met | top_full_3, 8f8b04b |
+| | `nordend_rfc` of the run before, in the sign-off command: +2.1 ps, all corners and modes | top_se_16 on route_top_16, a71c877 |
+| Hold at SS and FF, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +5.6 ps at FF in the sign-off command, both modes | bank_full_2, acd979a; top_full_3, 8f8b04b |
+| Flat timing across both levels, both modes | register to register: setup +9.7 ps at SS, hold +4.3 ps at FF; port paths against the whole macro's mean clock arrival: setup -31.8 ps, hold -20.9 ps (see the record) | flat_3, 8f8b04b |
 | 8 fetch words a cycle | 8000 per 1000 cycles, RTL and the partition's netlists | bench `workload` and bank_full_2, acd979a |
 | 4 encoded blocks a cycle | 4000 per 1000 cycles, RTL and the partition's netlists | bench `workload` and bank_full_2, acd979a |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, with the partition's synthesised and final netlists in all eight copies, and with the top's netlists around the partitions' RTL | bench `latency` and bank_full_2, acd979a; top_full_2, f93ed20 |
-| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 5.0 % | route_3, acd979a; route_top_10, f93ed20 |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on RTL, with the partition's synthesised and final netlists in all eight copies, and with the top's netlists around the partitions' RTL | bench `latency` and bank_full_2, acd979a; top_full_3, 8f8b04b |
+| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 7.9 % | route_3, acd979a; route_top_21, 8f8b04b |
 | Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
-| Channels at most 12 um | 11.664 um | route_top_10, f93ed20 |
-| Band wire demand at most 70 % at every cut | 52 to 63 % | route_top_10, f93ed20 |
-| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_10, f93ed20 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 159 in the flow, 84 in the sign-off command's check, 14 of them shorts | route_3, acd979a; route_top_10 and top_full_2, f93ed20 |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top not measured at its bumps (26 % fed only at the die's east and west edges) | bank_full_2, acd979a; top_full_2, f93ed20 |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top 372.7 mW, 276.0 mW of it in the partitions (estimates) | bank_full_2, acd979a; top_full_2, f93ed20 |
-| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 20 DRC markers and 14 shorts, all at the west edge | bank_full_2, acd979a; top_full_2, f93ed20 |
+| Channels at most 12 um | 11.664 um | route_top_21, 8f8b04b |
+| Band wire demand at most 70 % at every cut | 50 to 68 % | route_top_21, 8f8b04b |
+| Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top within M1-M7 | route_3, acd979a; route_top_21, 8f8b04b |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 119 in the flow (100 at the partitions' pin edges), 34 in the sign-off command's check (15 at the pin edges, 19 with 6 shorts beside the fetch handshake pins) | route_3, acd979a; route_top_21 and top_full_3, 8f8b04b |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top at its bumps 1.56 % on VDD and 1.16 % on VSS | bank_full_2, acd979a; top_full_3, 8f8b04b |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top passes in the sign-off command, whose figure comes with the run's end; 372.7 mW on the layout of route_top_10 (estimates) | bank_full_2, acd979a; top_full_3, 8f8b04b; top_full_2, f93ed20 |
+| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 5 shorts in LVS, all beside the fetch handshake pins; DRC had not finished at this commit (top_full_2 found 20 markers beyond the stock blocks', all in the fetch pins' field) | bank_full_2, acd979a; top_full_3, 8f8b04b |
 | Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_2, acd979a; synthesis_1, a74bd9d and 4ccdd48 |
-| SIGNOFF PASS at both levels | partition: PASS; top: FAIL on routing, ir, drc, lvs, slack, electrical, and on clocks, sdc, constrained and exceptions, whose audit timed out | bank_full_2, acd979a; top_full_2, f93ed20 |
+| SIGNOFF PASS at both levels | partition: PASS; top: fails on slack, electrical, routing and LVS, with DRC and the timing audit (clocks, sdc, constrained, exceptions) not finished at this commit; those four passed on route_top_10 | bank_full_2, acd979a; top_full_3, 8f8b04b; top_timing_checks_1, f93ed20 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates.
@@ -48,7 +50,8 @@ so they are estimates.
 The RTL is frozen at commit acd979a, whose register slices on the AXI write
 channels were the last change that the runs called for. The outline is fixed
 with it: the partition is 82.08 x 204.66 um with its core equal to its die, and
-the top 367.632 x 577.800 um, core equal to die (1.57:1, run route_top_10).
+the top 367.632 x 577.800 um, core equal to die (1.57:1, runs route_top_10 and
+route_top_21).
 From here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
@@ -56,27 +59,36 @@ test, named in its commit.
 
 Closed at this commit: the specification and review table, the reference model,
 the RTL at full size, the self-checking bench (11 runs, passing on RTL and on
-both levels' netlists; mutants and coverage above the bars at both levels), constraints for both modes with every crossing listed, synthesis,
-the partition signed off, the top's floorplan, placement, clock tree with its
-own branch to the partitions, routing, timing ECO and GDS, the floorplan, stage,
-scan shift and four-state reset checks, flat timing, equivalence of both routed
-netlists, and CI through routing at both levels.
+both levels' netlists; mutants and coverage above the bars at both levels),
+constraints for both modes with every crossing listed, synthesis, the partition
+signed off, the top's floorplan with its bump-fed grid, placement, clock tree
+with its own branch to the partitions, routing, timing ECO and GDS, the
+floorplan, stage, scan shift and four-state reset checks on the final netlists,
+flat timing, equivalence of both routed netlists, and CI through routing at both
+levels. At the top the sign-off command passes hold at every corner, the drop at
+the bumps, power, equivalence, mutants and the gate-level bench (top_full_3),
+and the clock, constraint and exception checks on the layout of route_top_10
+(top_timing_checks_1).
 
 Open, each listed in `signoff/pending` where a check fails:
 
-- The top's setup timing: -63.7 ps in the flow and -87.7 ps in the sign-off
-  command at SS, on the AXI ready inputs, `fetch_ready` and the AXI data ports.
-  Every AXI wire crosses an upper partition on M7 for about 205 um before its
-  first cell, and every port path pays the derates on about 485 ps of clock
-  latency. The same wires give the slew misses.
-- The top's router markers: those at the partitions' pin edges, and those in
-  the fetch pins' field at the west edge with the 14 shorts that DRC and LVS
-  report.
-- The sign-off command's timing audit at the top did not finish within its
-  time-out, so clocks, sdc, constrained and exceptions were not judged there;
-  the configuration now gives it more time.
-- The top's static drop at its bumps: the floorplan's list of bump feed points
-  misses the M9 straps, so only the edge-fed figure (26 %) exists.
+- The top's setup at SS in the sign-off command: -33.1 ps on 69 endpoints, the
+  AXI read data into its capture registers. Over the upper partitions the AXI
+  wires run on M7 alone, and where the router moves one next to its neighbour
+  (`axi_rdata[168]` three tracks aside, beside `axi_rdata[169]`), its
+  capacitance doubles to 57 fF. The same wires give the 12 slew misses. A
+  spacing rule on the AXI nets is the next step. The flow itself reads setup
+  met, and the run before (route_top_16, without the writeback pins' new order)
+  passed setup in the sign-off command at +2.1 ps.
+- Two `fetch_req` ports meet logic without a buffer: the timing ECO removed
+  their port buffers in route_top_21.
+- Router markers: 34 in the sign-off command's check (119 in the flow's own).
+  15 stand at the partitions' pin edges, where the top's M5 and M6 wires meet
+  the abstract's merged shapes beside the pins, and 19 beside the fetch
+  handshake pins at the west edge, with the shorts that LVS reports.
+- Port paths in flat timing, against the mean clock arrival over both levels'
+  registers: setup -31.8 ps and output hold -20.9 ps (run flat_3). Register to
+  register paths meet.
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
