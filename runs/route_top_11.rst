@@ -1,5 +1,5 @@
 AXI pins, fetch return buffers, the bump-fed grid and the top's timing audit
-===========================================================================
+============================================================================
 
 Runs ``route_top_11`` to ``route_top_21``, ``top_ir_3`` and ``top_ir_4``,
 ``top_timing_checks_1`` and ``top_se_16``. Each top run starts from the same
