@@ -44,7 +44,7 @@ route_top_20   a71c877+  nordend_rfc  routed, ECO      -5.9      -0.014    +7.0 
 route_top_21   8f8b04b   nordend_rfc  routed, ECO      +0.0      0         +6.3       0         119     156,469
 top_se_16      a71c877   nordend_rfc  sign-off timing  +2.1      0         +6.7       --        --      --
 flat_3         8f8b04b   both, flat   func SS/FF       -31.8     -1.11     -20.9      --        --      --
-top_full_3     8f8b04b   nordend_rfc  sign-off, part   -33.1     -0.222    +5.6       --        34      --
+top_full_3     8f8b04b   nordend_rfc  full sign-off    -33.1     -0.222    +5.6       --        34      --
 =============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First

@@ -7,18 +7,19 @@ started at commit ``d6f3f5f``, whose changes after ``8f8b04b`` are a comment, th
 pending list and documents), at ``-j 8``. A first start of the same run stopped
 when the disk filled, and it was started again from the beginning.
 
-The run had not ended at the stop, about 2 h 20 min in: ``drc`` had checked 233
-of its 430 windows, and the timing audit of the func mode behind ``clocks``,
-``sdc``, ``constrained`` and ``exceptions`` was still running (it took 6,691 s
-alone in ``top_timing_checks_1``); ``levels``, ``goals`` and the record wait for
-them. So this run has no verdict line and no row in ``signoff.csv``. The checks
-that had ended:
+The run took 2 h 6 min::
 
-* Passed: lock, size, design, structure, placement, bench, coverage, grid,
-  crossings, equiv, macros, rtl, parasitics, corners, gatesim, power, ir and
-  mutants. ``gatesim`` ran every bench run on the top's synthesised and final
-  netlists (22 of 22 items). ``rebuilt``, ``frozen`` and ``antenna`` are N/A.
-* Failed, each in ``signoff/pending``: slack, electrical, lvs and routing.
+  SIGNOFF FAIL nordend_rfc (not signed off): 22 passed; failed: slack, clocks,
+  electrical, levels; open: routing, drc, lvs; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+Passed: lock, size, design, structure, placement, bench, coverage, grid,
+crossings, equiv, macros, rtl, parasitics, corners, gatesim, power, ir, mutants,
+exceptions, constrained, sdc and goals. ``gatesim`` ran every bench run on the
+top's synthesised and final netlists (22 of 22 items). ``power`` read
+101.3 mW; as ``levels`` failed, the partitions' own power was not added (their
+own run gave 276.0 mW for the eight in ``top_full_2``), so the figure is the
+top's cells alone, an estimate.
 
 =============  ==================================================================
 Check          Failed items
@@ -36,10 +37,17 @@ routing        34 markers in 14 rules: 15 at the partitions' pin edges (M5 and M
                end-of-line and spacing, V6 cut spacing), against the abstract's
                merged shapes beside the pins, and 19 beside the fetch handshake
                pins at the west edge, 6 of them shorts
-drc            not finished at the stop; the 6 shorts are expected to show there
-clocks, sdc,   not finished at the stop; on the layout of ``route_top_10`` all
-constrained,   four passed (``top_timing_checks_1``)
-exceptions
+drc            4 markers beyond the stock blocks' on the 430 windows drawn: 2 of
+               M4 spacing at (26.2, 293.3) um, at the router's shorts beside
+               the fetch handshake pins, and 2 of V6 spacing at (76.2, 206.8) um
+               at a partition's pin edge
+clocks         port skew at SS: 130 of 5,163 port registers over 33.7 ps from
+               the mean, worst +37.6 ps, the AXI write data slice's registers,
+               which the flow clocks one buffer late for their ready input
+levels         the partition's own run has not judged this GDS: the partition's
+               GDS was written again when its abstract's options moved, with
+               the same layout (the DEF is byte for byte ``route_3``'s) and new
+               time stamps, after ``bank_full_2``
 =============  ==================================================================
 
 Causes
@@ -70,6 +78,10 @@ Next
 
 * A spacing rule on the AXI port nets over the partitions, and the same run
   of the sign-off command's timing.
+* Clock the write data slice's registers late by less than a buffer, or only
+  those that the ready input reaches through the longest wires.
+* Write the GDS with fixed time stamps, so that a rebuild of an unchanged
+  layout is the file that its run judged.
 * Keep the port buffers through the ECO (``set_dont_touch`` after their
   sizing), or add them back before its routing.
 * An abstract whose pins carry their own wire within the outer micron, for the

@@ -14,9 +14,9 @@ partition `rfc_bank` around the top `nordend_rfc`.
 
 The partition is signed off: the sign-off command passes in full on it (run
 bank_full_2). The top is not signed off. Its latest full run of the command
-(top_full_3, on the layout of route_top_21) fails on setup at SS, slew, the
-port buffers, routing and LVS; its DRC and its timing audit had not finished
-at this commit. Every miss stands in `signoff/pending`. Each figure names its run and commit; `runs/` holds the
+(top_full_3, on the layout of route_top_21) fails on setup at SS, port-register
+clock skew, slew, the port buffers, levels, routing, DRC and LVS. Every miss
+stands in `signoff/pending`. Each figure names its run and commit; `runs/` holds the
 records.
 
 | Target (specification) | Measured | Run, commit |
@@ -37,10 +37,10 @@ records.
 | Layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6, top within M1-M7 | route_3, acd979a; route_top_21, 8f8b04b |
 | Router violations: none | `rfc_bank` 0; `nordend_rfc` 119 in the flow (100 at the partitions' pin edges), 34 in the sign-off command's check (15 at the pin edges, 19 with 6 shorts beside the fetch handshake pins) | route_3, acd979a; route_top_21 and top_full_3, 8f8b04b |
 | Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 % (estimate: 3 mW a macro); top at its bumps 1.56 % on VDD and 1.16 % on VSS | bank_full_2, acd979a; top_full_3, 8f8b04b |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top passes in the sign-off command, whose figure comes with the run's end; 372.7 mW on the layout of route_top_10 (estimates) | bank_full_2, acd979a; top_full_3, 8f8b04b; top_full_2, f93ed20 |
-| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 5 shorts in LVS, all beside the fetch handshake pins; DRC had not finished at this commit (top_full_2 found 20 markers beyond the stock blocks', all in the fetch pins' field) | bank_full_2, acd979a; top_full_3, 8f8b04b |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; top 101.3 mW in the sign-off command without the partitions' own power, which it did not add as `levels` failed; 372.7 mW with them on the layout of route_top_10 (estimates) | bank_full_2, acd979a; top_full_3, 8f8b04b; top_full_2, f93ed20 |
+| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: 5 shorts in LVS, all beside the fetch handshake pins; 4 DRC markers beyond the stock blocks' (2 at those shorts, 2 V6 at a partition's pin edge) | bank_full_2, acd979a; top_full_3, 8f8b04b |
 | Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_2, acd979a; synthesis_1, a74bd9d and 4ccdd48 |
-| SIGNOFF PASS at both levels | partition: PASS; top: fails on slack, electrical, routing and LVS, with DRC and the timing audit (clocks, sdc, constrained, exceptions) not finished at this commit; those four passed on route_top_10 | bank_full_2, acd979a; top_full_3, 8f8b04b; top_timing_checks_1, f93ed20 |
+| SIGNOFF PASS at both levels | partition: PASS; top: FAIL, 22 checks pass; failed: slack, clocks, electrical, levels; open: routing, drc, lvs | bank_full_2, acd979a; top_full_3, 8f8b04b |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates.
@@ -66,9 +66,8 @@ with its own branch to the partitions, routing, timing ECO and GDS, the
 floorplan, stage, scan shift and four-state reset checks on the final netlists,
 flat timing, equivalence of both routed netlists, and CI through routing at both
 levels. At the top the sign-off command passes hold at every corner, the drop at
-the bumps, power, equivalence, mutants and the gate-level bench (top_full_3),
-and the clock, constraint and exception checks on the layout of route_top_10
-(top_timing_checks_1).
+the bumps, equivalence, mutants, the gate-level bench, and the constraint, SDC
+and exception checks (top_full_3).
 
 Open, each listed in `signoff/pending` where a check fails:
 
@@ -82,6 +81,12 @@ Open, each listed in `signoff/pending` where a check fails:
   passed setup in the sign-off command at +2.1 ps.
 - Two `fetch_req` ports meet logic without a buffer: the timing ECO removed
   their port buffers in route_top_21.
+- Port-register clock skew: the AXI write data slice's registers, which the
+  flow clocks one buffer late for their ready input, stand up to 37.6 ps after
+  the mean clock arrival, against 33.7 ps (130 of 5,163 port registers).
+- `levels`: the partition's GDS was written again when its abstract's options
+  moved, with the same layout and new time stamps, so its own run (bank_full_2)
+  did not judge this file, and the top's power leaves the partitions out.
 - Router markers: 34 in the sign-off command's check (119 in the flow's own).
   15 stand at the partitions' pin edges, where the top's M5 and M6 wires meet
   the abstract's merged shapes beside the pins, and 19 beside the fetch
