@@ -160,8 +160,8 @@ puts "partition clocks: $root_delays delay buffers ahead of the registers' tree,
 # address pins. In run route_top_14 the ready side of the data slice missed by 34.7 ps while its
 # data pins kept 18.7 ps, and the address slice read -0.6 ps against 40.5 ps, so these registers
 # take their clock one buffer later on each of their leaf nets. They stood some 13 ps ahead of
-# the registers' mean clock arrival, and a buffer's 20 to 25 ps keeps them within the 30 ps that
-# sign-off allows a port register.
+# the registers' mean clock arrival; in run top_full_3 the buffer put 130 of them up to 37.6 ps
+# after it, over the 33.7 ps (5 % of the period) that sign-off allows a port register.
 set ready_leaves [dict create]
 foreach cell [get_fanout -from [get_ports {axi_wready axi_awready}] -endpoints_only -only_cells] {
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
