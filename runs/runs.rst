@@ -4,72 +4,75 @@ Runs
 One row for each run of the flow. WNS and TNS are setup slack at SS with 5 % derates and
 20 ps setup uncertainty; hold is at SS and FF. Area is standard-cell area.
 
-=============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
-Run            Commit    Level        Stage            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
-=============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
-place_1        a74bd9d   rfc_bank     placement        +10.4     0         --         --        --      5,564
-place_1        a74bd9d   nordend_rfc  placement        -64.9     -46.5     --         --        --      --
-place_2        e12324b   nordend_rfc  placement        -17.0     -0.656    --         0         --      --
-route_1        e12324b   rfc_bank     routed           +10.6     0         +4.4       0         0       6,419
-bank_timing_1  e12324b   rfc_bank     sign-off timing  +15.4     0         +6.3       --        --      --
-bank_full_1    e12324b   rfc_bank     full sign-off    +15.4     0         +6.3       --        0       6,360
-place_3        bcd9a9d   nordend_rfc  placement        -43.0     -2.31     --         --        --      --
-route_top_1    bcd9a9d   nordend_rfc  routed           -93.5     -21.6     -0.03      42,086    99,145  --
-flat_1         b2545fd   both, flat   func SS/FF       -96.9     -29.0     -0.03      --        --      --
-route_2        ff24c0f   rfc_bank     routed           +0.0      0         +4.3       0         0       --
-route_top_2    ff24c0f   nordend_rfc  routed           -113.8    -52.9     -19.8      0         785     --
-route_top_3    f582980   nordend_rfc  routed           -113.8    -52.9     -19.8      0         785     --
-top_full_1     f582980   nordend_rfc  sign-off, part   -123.8    --        -20.8      --        --      --
-route_top_4    acd979a+  nordend_rfc  routed           -90.2     -22.8     -21.6      0         118     --
-route_top_5    acd979a+  nordend_rfc  routed           -137.7    -41.2     +1.7       0         106     --
-route_top_6    acd979a+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
-route_top_7    acd979a+  nordend_rfc  routed, ECO      -138.3    -25.0     +5.0       0         289     --
-route_3        acd979a   rfc_bank     routed           +0.0      0         +4.3       0         0       6,469
-bank_full_2    acd979a   rfc_bank     full sign-off    +7.3      0         +1.4       --        0       6,469
-route_top_8    0ab6912   nordend_rfc  routed, ECO      -65.4     -10.3     +7.3       0         1,300   --
-route_top_9    f93ed20+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         171     --
-route_top_10   f93ed20   nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
-flat_2         f600b6c   both, flat   func SS/FF       -96.4     -24.6     +1.9       --        --      --
-top_full_2     f93ed20   nordend_rfc  full sign-off    -87.7     -23.2     +1.5       --        84      --
-route_top_11   ab9928e+  nordend_rfc  routed, ECO      -40.6     -3.40     +6.8       0         196     156,144
-route_top_12   ab9928e+  nordend_rfc  routed, ECO      -60.0     -13.9     +7.4       0         1,462   156,456
-route_top_13   ab9928e+  nordend_rfc  routed, ECO      -16.7     -2.19     +6.2       0         845     156,377
-route_top_14   ab9928e+  nordend_rfc  routed, ECO      -34.7     -8.92     +6.0       0         97      156,453
-route_top_15   ab9928e+  nordend_rfc  routed, ECO      -34.2     -3.06     +6.1       0         126     156,585
-route_top_16   a71c877   nordend_rfc  routed, ECO      -5.9      -0.009    +7.0       0         322     156,593
-route_top_17   a71c877+  nordend_rfc  routed, ECO      +0.0      0         +5.9       0         288     156,591
-route_top_18   a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         102     156,234
-route_top_19   a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         106     156,234
-route_top_20   a71c877+  nordend_rfc  routed, ECO      -5.9      -0.014    +7.0       0         314     156,552
-route_top_21   8f8b04b   nordend_rfc  routed, ECO      +0.0      0         +6.3       0         119     156,469
-top_se_16      a71c877   nordend_rfc  sign-off timing  +2.1      0         +6.7       --        --      --
-flat_3         8f8b04b   both, flat   func SS/FF       -31.8     -1.11     -20.9      --        --      --
-top_full_3     8f8b04b   nordend_rfc  full sign-off    -33.1     -0.222    +5.6       --        34      --
-=============  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
+===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
+Run                  Commit    Level        Stage            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)
+===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
+place_1              a74bd9d   rfc_bank     placement        +10.4     0         --         --        --      5,564
+place_1              a74bd9d   nordend_rfc  placement        -64.9     -46.5     --         --        --      --
+place_2              e12324b   nordend_rfc  placement        -17.0     -0.656    --         0         --      --
+route_1              e12324b   rfc_bank     routed           +10.6     0         +4.4       0         0       6,419
+bank_timing_1        e12324b   rfc_bank     sign-off timing  +15.4     0         +6.3       --        --      --
+bank_full_1          e12324b   rfc_bank     full sign-off    +15.4     0         +6.3       --        0       6,360
+place_3              bcd9a9d   nordend_rfc  placement        -43.0     -2.31     --         --        --      --
+route_top_1          bcd9a9d   nordend_rfc  routed           -93.5     -21.6     -0.03      42,086    99,145  --
+flat_1               b2545fd   both, flat   func SS/FF       -96.9     -29.0     -0.03      --        --      --
+route_2              ff24c0f   rfc_bank     routed           +0.0      0         +4.3       0         0       --
+route_top_2          ff24c0f   nordend_rfc  routed           -113.8    -52.9     -19.8      0         785     --
+route_top_3          f582980   nordend_rfc  routed           -113.8    -52.9     -19.8      0         785     --
+top_full_1           f582980   nordend_rfc  sign-off, part   -123.8    --        -20.8      --        --      --
+route_top_4          acd979a+  nordend_rfc  routed           -90.2     -22.8     -21.6      0         118     --
+route_top_5          acd979a+  nordend_rfc  routed           -137.7    -41.2     +1.7       0         106     --
+route_top_6          acd979a+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
+route_top_7          acd979a+  nordend_rfc  routed, ECO      -138.3    -25.0     +5.0       0         289     --
+route_3              acd979a   rfc_bank     routed           +0.0      0         +4.3       0         0       6,469
+bank_full_2          acd979a   rfc_bank     full sign-off    +7.3      0         +1.4       --        0       6,469
+route_top_8          0ab6912   nordend_rfc  routed, ECO      -65.4     -10.3     +7.3       0         1,300   --
+route_top_9          f93ed20+  nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         171     --
+route_top_10         f93ed20   nordend_rfc  routed, ECO      -63.7     -14.9     +1.9       0         159     155,852
+flat_2               f600b6c   both, flat   func SS/FF       -96.4     -24.6     +1.9       --        --      --
+top_full_2           f93ed20   nordend_rfc  full sign-off    -87.7     -23.2     +1.5       --        84      --
+route_top_11         ab9928e+  nordend_rfc  routed, ECO      -40.6     -3.40     +6.8       0         196     156,144
+route_top_12         ab9928e+  nordend_rfc  routed, ECO      -60.0     -13.9     +7.4       0         1,462   156,456
+route_top_13         ab9928e+  nordend_rfc  routed, ECO      -16.7     -2.19     +6.2       0         845     156,377
+route_top_14         ab9928e+  nordend_rfc  routed, ECO      -34.7     -8.92     +6.0       0         97      156,453
+route_top_15         ab9928e+  nordend_rfc  routed, ECO      -34.2     -3.06     +6.1       0         126     156,585
+route_top_16         a71c877   nordend_rfc  routed, ECO      -5.9      -0.009    +7.0       0         322     156,593
+route_top_17         a71c877+  nordend_rfc  routed, ECO      +0.0      0         +5.9       0         288     156,591
+route_top_18         a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         102     156,234
+route_top_19         a71c877+  nordend_rfc  routed, ECO      -34.1     -5.98     +7.4       0         106     156,234
+route_top_20         a71c877+  nordend_rfc  routed, ECO      -5.9      -0.014    +7.0       0         314     156,552
+route_top_21         8f8b04b   nordend_rfc  routed, ECO      +0.0      0         +6.3       0         119     156,469
+top_se_16            a71c877   nordend_rfc  sign-off timing  +2.1      0         +6.7       --        --      --
+top_ir_3             f93ed20   nordend_rfc  sign-off IR      --        --        --         --        --      --
+top_ir_4             ab9928e+  nordend_rfc  sign-off IR      --        --        --         --        --      --
+top_timing_checks_1  f93ed20   nordend_rfc  sign-off audit   --        --        --         --        --      --
+flat_3               8f8b04b   both, flat   func SS/FF       -31.8     -1.11     -20.9      --        --      --
+top_full_3           8f8b04b   nordend_rfc  full sign-off    -33.1     -0.222    +5.6       --        34      --
+===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
-Records in this folder: *First synthesis and the sizing parameter*, *First
-placement of both levels* (which also covers ``place_2``), *First routed
-partition* and *Sign-off timing and layout checks on the routed partition*
-(``bank_timing_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
-and ``route_top_1``), *First flat timing across both levels* (``flat_1``), *Full
-sign-off run on the routed partition* (``bank_full_1``), *Second routed top,
-buffered partition ports* (``route_2`` and ``route_top_2``), *First sign-off run
-on the top* (``top_full_1``), *Top clock branch, port registers and the
-post-route ECO* (``route_top_3`` to ``route_top_10``), *Partition signed off*
-(``bank_full_2``), *Flat timing on the final layouts* (``flat_2``), *Full
-sign-off run on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
-bump-fed grid and the top's timing audit* (``route_top_11`` to ``route_top_21``,
-``top_ir_3``, ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
-timing on the layouts of route_top_21* (``flat_3``) and *Full sign-off run on
-the top, bump-fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
-own report, which prints met slack as zero. The overflow of ``route_top_1`` is
-that of the incremental route after repair; its first global route had none. A
-commit with ``+`` means the working tree on that commit, with the flow changes
-that the record describes. RTL freeze ----------
+Records in th      is folder: *First synthesis and the sizing parameter*, *First
+placement of       both levels* (which also covers ``place_2``), *First routed
+partition* an      d *Sign-off timing and layout checks on the routed partition*
+(``bank_timin      g_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
+and ``route_t      op_1``), *First flat timing across both levels* (``flat_1``), *Full
+sign-off run       on the routed partition* (``bank_full_1``), *Second routed top,
+buffered part      ition ports* (``route_2`` and ``route_top_2``), *First sign-off run
+on the top* (      ``top_full_1``), *Top clock branch, port registers and the
+post-route EC      O* (``route_top_3`` to ``route_top_10``), *Partition signed off*
+(``bank_full_      2``), *Flat timing on the final layouts* (``flat_2``), *Full
+sign-off run       on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
+bump-fed grid       and the top's timing audit* (``route_top_11`` to ``route_top_21``,
+``top_ir_3``,       ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
+timing on the       layouts of route_top_21* (``flat_3``) and *Full sign-off run on
+the top, bump      -fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
+own report, w      hich prints met slack as zero. The overflow of ``route_top_1`` is
+that of the i      ncremental route after repair; its first global route had none. A
+commit with `      `+`` means the working tree on that commit, with the flow changes
+that the reco      rd describes. RTL freeze ----------
 
-The RTL is frozen at commit ``acd979a``. Its register slices on the AXI write
-channels were the last change that the runs called for (the five gate levels
-behind ``axi_wready`` in ``route_top_3`` against the plan's rule for port
-inputs). The outline is fixed with it: the partition is 82.08 x 204.66 um and
-the top 367.632 x 577.800 um, each with its core equal to its die (``route_3``
-and ``route_top_10``). A later RTL change names its reason in its commit.
+The RTL is fr      ozen at commit ``acd979a``. Its register slices on the AXI write
+channels were       the last change that the runs called for (the five gate levels
+behind ``axi_      wready`` in ``route_top_3`` against the plan's rule for port
+inputs). The       outline is fixed with it: the partition is 82.08 x 204.66 um and
+the top 367.6      32 x 577.800 um, each with its core equal to its die (``route_3``
+and ``route_t      op_10``). A later RTL change names its reason in its commit.
