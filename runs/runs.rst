@@ -50,29 +50,36 @@ flat_3               8f8b04b   both, flat   func SS/FF       -31.8     -1.11    
 top_full_3           8f8b04b   nordend_rfc  full sign-off    -33.1     -0.222    +5.6       --        34      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
-Records in th      is folder: *First synthesis and the sizing parameter*, *First
-placement of       both levels* (which also covers ``place_2``), *First routed
-partition* an      d *Sign-off timing and layout checks on the routed partition*
-(``bank_timin      g_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
-and ``route_t      op_1``), *First flat timing across both levels* (``flat_1``), *Full
-sign-off run       on the routed partition* (``bank_full_1``), *Second routed top,
-buffered part      ition ports* (``route_2`` and ``route_top_2``), *First sign-off run
-on the top* (      ``top_full_1``), *Top clock branch, port registers and the
-post-route EC      O* (``route_top_3`` to ``route_top_10``), *Partition signed off*
-(``bank_full_      2``), *Flat timing on the final layouts* (``flat_2``), *Full
-sign-off run       on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
-bump-fed grid       and the top's timing audit* (``route_top_11`` to ``route_top_21``,
-``top_ir_3``,       ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
-timing on the       layouts of route_top_21* (``flat_3``) and *Full sign-off run on
-the top, bump      -fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
-own report, w      hich prints met slack as zero. The overflow of ``route_top_1`` is
-that of the i      ncremental route after repair; its first global route had none. A
-commit with `      `+`` means the working tree on that commit, with the flow changes
-that the reco      rd describes. RTL freeze ----------
+Records in this folder: *First synthesis and the sizing parameter*, *First
+placement of both levels* (which also covers ``place_2``), *First routed
+partition* and *Sign-off timing and layout checks on the routed partition*
+(``bank_timing_1`` and ``bank_layout_1``) and *First routed top* (``place_3``
+and ``route_top_1``), *First flat timing across both levels* (``flat_1``), *Full
+sign-off run on the routed partition* (``bank_full_1``), *Second routed top,
+buffered partition ports* (``route_2`` and ``route_top_2``), *First sign-off run
+on the top* (``top_full_1``), *Top clock branch, port registers and the
+post-route ECO* (``route_top_3`` to ``route_top_10``), *Partition signed off*
+(``bank_full_2``), *Flat timing on the final layouts* (``flat_2``), *Full
+sign-off run on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
+bump-fed grid and the top's timing audit* (``route_top_11`` to ``route_top_21``,
+``top_ir_3``, ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
+timing on the layouts of route_top_21* (``flat_3``) and *Full sign-off run on
+the top, bump-fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
+own report, which prints met slack as zero. The overflow of ``route_top_1`` is
+that of the incremental route after repair; its first global route had none. A
+commit with ``+`` means the working tree on that commit, with the flow changes
+that the record describes. The sign-off runs
+``top_ir_3`` (3.38 % on VDD and 2.45 % on VSS at the bumps, on route_top_10's
+layout), ``top_ir_4`` (1.53 % and 1.24 %, on route_top_12's layout) and
+``top_timing_checks_1`` (clocks, sdc, constrained and exceptions pass, on
+route_top_10's layout) have no slack figures.
 
-The RTL is fr      ozen at commit ``acd979a``. Its register slices on the AXI write
-channels were       the last change that the runs called for (the five gate levels
-behind ``axi_      wready`` in ``route_top_3`` against the plan's rule for port
-inputs). The       outline is fixed with it: the partition is 82.08 x 204.66 um and
-the top 367.6      32 x 577.800 um, each with its core equal to its die (``route_3``
-and ``route_t      op_10``). A later RTL change names its reason in its commit.
+RTL freeze
+----------
+
+The RTL is frozen at commit ``acd979a``. Its register slices on the AXI write
+channels were the last change that the runs called for (the five gate levels
+behind ``axi_wready`` in ``route_top_3`` against the plan's rule for port
+inputs). The outline is fixed with it: the partition is 82.08 x 204.66 um and
+the top 367.632 x 577.800 um, each with its core equal to its die (``route_3``
+and ``route_top_10``). A later RTL change names its reason in its commit.
