@@ -66,3 +66,8 @@ min = 8000
 [[goal]]
 figure = "bench_encoded_blocks_per_kcycle"
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"
+min = 212300
+max = 212500

@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 16790
+max = 16810
