@@ -47,6 +47,10 @@ def main():
     for path in arguments.gds:
         layout.read(path)
 
+    # The GDS carries no time stamps, so that an unchanged layout gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+
     # BLOCK LAYOUTS
     # A block's layout holds its own copies of the standard cells and vias. Those that the top
     # already has are emptied in the block before it is read in, so that each keeps one set of
@@ -67,7 +71,7 @@ def main():
                 sys.exit(f"error: cell {cell.name} of {path} differs from the top's ({cell.bbox()} against {existing.bbox()})")
             cell.clear()
         block_path = arguments.output + ".block.gds"
-        block.write(block_path)
+        block.write(block_path, save_options)
         layout.read(block_path)
         os.remove(block_path)
         print(f"{path}: {', '.join(sorted(names))} merged")
@@ -85,7 +89,7 @@ def main():
     output.dbu = layout.dbu
     output_top = output.create_cell(arguments.top)
     output_top.copy_tree(top)
-    output.write(arguments.output)
+    output.write(arguments.output, save_options)
     print(f"wrote {arguments.output}: {len(placed)} cells merged, top {arguments.top}")
 
 
