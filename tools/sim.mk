@@ -48,3 +48,56 @@ $(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(SIM_VERILATOR)
 	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/verilator/runs/$*.log 2>&1 || true
 	@echo "$* $$(cat $(SIM_BUILD)/verilator/runs/$*.time): $$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_BUILD)/verilator/runs/$*.log | tail -1)"
 	@$(call sim_verdict,$(SIM_BUILD)/verilator/runs/$*.log)
+
+# FINAL NETLISTS
+# The latency and workload runs on the top's final netlist with the partition's final netlist in
+# all eight slots, outside CI; make -j 2 runs both at once. The kit's cell models bring their own
+# clock gates, so the bench's clock-gate model stays out. The package is listed because the bench
+# takes CANDIDATES from it.
+GATESIM_DIR := $(BUILD_DIR)/gatesim
+GATESIM_RUNS := latency workload
+GATESIM_THREADS := 4
+GATESIM_TIME_LIMIT := 20m
+GATESIM_NETLISTS = $(BANK_DIR)/final.v $(TOP_DIR)/final.v
+GATESIM_FILES = $(GATESIM_DIR)/cells.v rtl/rfc_pkg.sv $(GATESIM_NETLISTS) $(MACRO_MODEL) $(SIM_BENCH)
+
+# Figures each run must show, besides BENCH PASS
+define gatesim_figures_latency
+set -- $$(sed -n 's/^latency: \([0-9]*\) port-bank pairs returned at grant + \([0-9]*\)$$/\1 \2/p' $(1) | tail -1); \
+echo "latency: $${1:-no} of 64 port-bank pairs returned at grant + $${2:-no} cycles, all at 12 wanted"; \
+[ "$$1" = 64 ] && [ "$$2" = 12 ]
+endef
+
+define gatesim_figures_workload
+words=$$(sed -n 's/^FIGURE fetch_words_per_kcycle \([0-9]*\)$$/\1/p' $(1) | tail -1); \
+blocks=$$(sed -n 's/^FIGURE encoded_blocks_per_kcycle \([0-9]*\)$$/\1/p' $(1) | tail -1); \
+echo "workload: $${words:-no} fetch words and $${blocks:-no} encoded blocks per 1000 cycles, 8000 and 4000 wanted"; \
+[ -n "$$words" ] && [ -n "$$blocks" ] && [ $$words -ge 8000 ] && [ $$blocks -ge 4000 ]
+endef
+
+.PHONY: gatesim-final $(addprefix gatesim-final-,$(GATESIM_RUNS))
+
+gatesim-final: $(addprefix gatesim-final-,$(GATESIM_RUNS))
+
+$(GATESIM_DIR)/cells.v: scripts/kit_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "scripts"); import kit_cells; kit_cells.write_models(*sys.argv[1:])' \
+	  $(KIT_CELL_MODELS) $@
+
+# The netlists are checked here rather than made prerequisites, so that a stale one never starts
+# the layout flow. A time-out, a crash or a missing figure fails the run.
+$(addprefix gatesim-final-,$(GATESIM_RUNS)): gatesim-final-%: $(GATESIM_DIR)/cells.v
+	@for netlist in $(GATESIM_NETLISTS); do \
+	  [ -s $$netlist ] || { echo "$*: FAIL, no netlist $$netlist"; exit 1; }; \
+	done
+	printf '%s\n' $(GATESIM_FILES) > $(GATESIM_DIR)/$*.f
+	@started=$$(date +%s); \
+	timeout -k 60 $(GATESIM_TIME_LIMIT) poppy sim -nospecify --threads $(GATESIM_THREADS) --seed $(SIM_SEED) \
+	  --timescale 1ns/1ps -f $(GATESIM_DIR)/$*.f --top nordend_rfc_tb +test=$* +period_ns=$(SIM_PERIOD_NS) \
+	  > $(GATESIM_DIR)/$*.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - started )); \
+	[ $$status -eq 124 ] && echo "$*: time limit of $(GATESIM_TIME_LIMIT) reached"; \
+	cycles=$$(sed -n 's/^RUN $*: [^,]*, \([0-9]*\) cycles$$/\1/p' $(GATESIM_DIR)/$*.log | tail -1); \
+	echo "$*: exit $$status after $$seconds s, $${cycles:-no} bench cycles, log $(GATESIM_DIR)/$*.log"; \
+	if $(call gatesim_figures_$*,$(GATESIM_DIR)/$*.log) && [ $$status -eq 0 ] \
+	  && $(call sim_verdict,$(GATESIM_DIR)/$*.log); then echo "$*: PASS"; else echo "$*: FAIL"; exit 1; fi
