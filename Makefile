@@ -47,15 +47,20 @@ stage-check:
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one session for each mode and corner, every
-# partition copy by its instance path: SS for setup, FF for hold.
+# partition copy by its instance path: SS for setup, FF for hold. The check fails on any
+# negative slack of the four runs and gives the copies' boundary slack and the clock tree's figures.
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+FLAT_INPUTS := $(BANK_DIR)/final.v $(BANK_CORNER_VIEWS) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+	constraints/nordend_rfc.func.sdc constraints/nordend_rfc.shift.sdc flow/flat_timing.tcl flow/libraries.tcl
 
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.summary.rpt)
-	@for run in $(FLAT_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(FLAT_DIR)/$$run.summary.rpt)"; done
+	$(PYTHON) scripts/check_flat_timing.py $^
 
-$(FLAT_DIR)/%.summary.rpt: $(BANK_DIR)/final.v $(TOP_DIR)/final.v flow/flat_timing.tcl flow/libraries.tcl
-	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR),flat.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)))
+# The partition's parasitics of each corner come with its timing view of that corner.
+$(FLAT_DIR)/%.summary.rpt: $(FLAT_INPUTS)
+	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR),flat.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+		BANK_LAYOUT=$(BANK_DIR) TOP_LAYOUT=$(TOP_DIR))
 
 # PICTURES
 # Layout pictures for the run records, drawn by OpenROAD's image writer without a window.
@@ -73,9 +78,16 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scr
 
 # SIGN-OFF
 # Each level in full, one at a time, on the layouts that the flow leaves, then the project's own
-# checks of what the command does not measure; this runs outside CI.
-.PHONY: signoff
+# checks of what the command does not measure; this runs outside CI. The own checks all run, and
+# any one that fails fails the target. The floorplan check of the flow judges the top placed, so
+# its routed layout is checked here again, cell flavours included.
+.PHONY: signoff routed-floorplan-check
 signoff: flow
 	signoff run signoff/rfc_bank.toml -j 8
 	signoff run signoff/nordend_rfc.toml -j 8
-	$(MAKE) stage-check flat-timing reset-x-check scan-check equivalence
+	$(MAKE) -k stage-check routed-floorplan-check flat-timing reset-x-check scan-check equivalence
+
+routed-floorplan-check: $(TOP_DIR)/final.def $(BANK_ABSTRACT)
+	$(PYTHON) scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(BANK_ABSTRACT)
