@@ -6,11 +6,12 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: test model-test cases stage-check flat-timing pictures
+.PHONY: test model-test cases stage-check flat-timing pictures handoff pin-order
 
 # TESTS
 # The bench runs keep going after a failure, so that the closing line counts them all.
