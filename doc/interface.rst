@@ -4,8 +4,10 @@ Nordend-RFC ports and registers
 
 The top ``nordend_rfc`` has eight fetch ports, four writeback ports, one AXI4
 manager with 256-bit data and 40-bit addresses, and the register ring. Every
-output except ``fetch_ready`` comes from a register, and every input lands in a
-register or passes through one level of logic into one. The rules behind the
+output except ``fetch_ready`` comes from a register, or for ``axi_awaddr``,
+``axi_wdata`` and ``axi_wstrb`` from a two-way select between registers that a
+register drives, so no output depends on an input in the same cycle. Every input
+lands in a register or passes through one level of logic into one. The rules behind the
 ports (format, pipeline, fill, drain, resets) are given in *Nordend-RFC
 specification*, and the sections below name the section there where a rule
 lives.

@@ -161,8 +161,9 @@ Each port has a one-entry request register. ``fetch_valid[p]`` and
 
 ``fetch_ready[p] = core out of reset & (register p empty | request p granted this cycle)``
 
-and is the only output that does not come from a register. It depends on the
-request registers and the arbiters, never on ``fetch_valid`` in the same cycle.
+and is the only output with logic beyond a register select after its registers.
+It depends on the request registers and the arbiters, never on ``fetch_valid``
+in the same cycle.
 
 Each cycle, one round-robin arbiter per bank chooses among the request registers
 whose word column maps to it (``column mod 8``, also for malformed and

@@ -1,6 +1,7 @@
 // Two-entry register slice for one AXI valid-ready channel.
 module rfc_axi_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int GROUP = 16              // output bits under each copy of the read slot
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,50 +14,52 @@ module rfc_axi_slice #(
 );
 
   logic push;
-  logic pending;                        // a beat for the output register
-  logic skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  (* keep *) logic data_load;           // output data register empty or leaving
+  logic second;                         // both entries full
+  logic pending;                        // a beat for the head after a pop
+  logic write_slot;
+  logic read_slot;
+  logic [WIDTH-1:0] entry [2];
+
+  localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
+
+  (* keep *) logic [COPIES-1:0] read_copy;   // read slot, one copy for each group of output bits
 
   assign push = in_valid && in_ready;
-  assign pending = skid_valid || push;
+  assign second = out_valid && !in_ready;
+  assign pending = second || push;
+  assign write_slot = read_slot ^ out_valid;
 
-  // OUTPUT REGISTER
-  // The ready input reaches each control register through one gate, and the
-  // data register only as its enable. The enable is a kept net so that
-  // synthesis does not fold the ready into the data select.
-  assign data_load = out_ready || !out_valid;
+  // ENTRIES
+  // Entries stay in place and the read slot selects the head, so the ready
+  // input moves only the control registers below and never reaches a data
+  // enable. A push always finds the write slot empty, because in_ready is
+  // low while both entries are full.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_slot] <= in_data;
+    end
+  end
 
+  // The read slot is copied for each group of output bits, so that no select
+  // net spans the whole port. Synthesis must keep the copies apart.
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      out_data[bit_index] = entry[read_copy[bit_index / GROUP]][bit_index];
+    end
+  end
+
+  // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      in_ready <= 1'b0;
+      read_slot <= 1'b0;
+      read_copy <= '0;
     end else begin
       out_valid <= pending || (out_valid && !out_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-  end
-
-  // SKID REGISTER
-  // in_ready is low whenever the skid register is full, so a push always finds
-  // it empty and may write it whether or not the output register moves.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data <= in_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-      in_ready <= 1'b0;
-    end else begin
-      skid_valid <= out_valid && !out_ready && pending;
       in_ready <= out_ready || !(out_valid && pending);
+      read_slot <= read_slot ^ (out_valid && out_ready);
+      read_copy <= read_copy ^ {COPIES{out_valid && out_ready}};
     end
   end
 

@@ -43,8 +43,11 @@ module rfc_wb_skid
   assign push = wb_valid && wb_ready;
 
   // STORAGE
+  // The write slot is empty whenever wb_ready is high, so it loads in every such
+  // cycle and a push only moves the pointer past it. This keeps wb_valid off
+  // the entries' enables.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (wb_ready) begin
       entry_data[write_slot] <= wb_data;
       entry_window[write_slot] <= drain_window;
       entry_frame[write_slot] <= drain_frame_select;
@@ -61,7 +64,7 @@ module rfc_wb_skid
   assign push_drop = (wb_data[169:166] == 4'hf);
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (wb_ready) begin
       entry_bank[write_slot] <= push_bank;
       entry_drop[write_slot] <= push_drop;
     end
@@ -109,8 +112,10 @@ module rfc_wb_skid
   end
 
   // HEAD FLAGS
+  // Without a push the write slot stays empty, so a head taken from it is not
+  // valid and its flags are free.
   always_ff @(posedge clk) begin
-    if (push && (write_slot == read_next)) begin
+    if (wb_ready && (write_slot == read_next)) begin
       head_bank <= push_bank;
       head_drop <= push_drop;
     end else begin
