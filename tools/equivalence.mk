@@ -10,7 +10,6 @@ EQUIVALENCE_LEVELS := rfc_bank nordend_rfc
 EQUIVALENCE_PROOFS := rfc_bank nordend_rfc nordend_rfc_synthesis
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S ?= 1800
-BANK_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rfc_bank.json'))['files']))")
 
 # Libraries of the netlists, as synthesis reads them
 EQUIVALENCE_LIBS := $(foreach vt,LVT SLVT,\
