@@ -1,7 +1,7 @@
 // Two-entry register slice for one AXI valid-ready channel.
 module rfc_axi_slice #(
   parameter int WIDTH = 8,
-  parameter int GROUP = 16              // output bits under each copy of the read slot
+  parameter int GROUP = 32              // output bits under each copy of the read slot
 ) (
   input  logic             clk,
   input  logic             rst_n,
