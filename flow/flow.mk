@@ -7,6 +7,8 @@ BUILD_DIR ?= build
 BANK_DIR := $(BUILD_DIR)/rfc_bank
 TOP_DIR := $(BUILD_DIR)/nordend_rfc
 RTL_FILES := rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition is built from its own files only, so that a change at the top leaves it as it is.
+BANK_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rfc_bank.json'))['files']))")
 LAYOUT_COMMON := flow/libraries.tcl flow/scan.tcl flow/regions.tcl
 
 # $(call fingerprint,SETTINGS) as a recipe: the inputs' checksums and the stage's settings
@@ -21,7 +23,7 @@ endef
 FORCE:
 .PRECIOUS: $(BANK_DIR)/views_%.fingerprint
 
-flow: nordend_rfc-gds rfc_bank-views rfc_bank-gds rfc_bank-final-views floorplan-check
+flow: nordend_rfc-gds nordend_rfc-eco rfc_bank-views rfc_bank-gds rfc_bank-final-views floorplan-check
 
 # PARTITION
 rfc_bank-synth: $(BANK_DIR)/synth/rfc_bank.v
@@ -29,10 +31,10 @@ rfc_bank-floorplan: $(BANK_DIR)/floorplan.odb
 rfc_bank-place: $(BANK_DIR)/place.odb
 rfc_bank-views: $(BANK_DIR)/rfc_bank_SS.lib $(BANK_DIR)/rfc_bank_TT.lib $(BANK_DIR)/rfc_bank_FF.lib
 
-$(BANK_DIR)/synth.fingerprint: $(RTL_FILES) constraints/rfc_bank.func.sdc tools/synth.tcl FORCE
+$(BANK_DIR)/synth.fingerprint: $(BANK_RTL_FILES) constraints/rfc_bank.func.sdc tools/synth.tcl FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(BANK_DIR)/synth/rfc_bank.v: $(BANK_DIR)/synth.fingerprint
-	$(call synthesize,rfc_bank,$(BANK_DIR)/synth,constraints/rfc_bank.func.sdc,,,)
+	$(call synthesize,rfc_bank,$(BANK_DIR)/synth,constraints/rfc_bank.func.sdc,,,,$(BANK_RTL_FILES))
 
 $(BANK_DIR)/floorplan.fingerprint: $(BANK_DIR)/synth/rfc_bank.v constraints/rfc_bank.func.sdc \
 		flow/rfc_bank.floorplan.tcl $(LAYOUT_COMMON) FORCE
@@ -103,10 +105,24 @@ $(BANK_FINAL)/views_%.fingerprint: $(BANK_DIR)/final.odb $(BANK_DIR)/views.sdc f
 $(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
 	$(call layout,flow/rfc_bank.final_views.tcl,$(BANK_DIR),final_views_$*,CORNER=$*)
 
+# PARTITION ABSTRACT
+# The layout tool's abstract keeps the partition's shapes within a micron of its edge, but merges
+# them there: a pin's own wire and its neighbours' became one obstruction of no net, and the
+# top's router counted spacing faults wherever its wires met the pins (100 in route_top_21). The
+# outer micron is written again from the routed DEF, with each pin's own metal in its port and
+# the other nets' metal exact. The width is the one that the tool's abstract keeps.
+ABSTRACT_EDGE := 1.0
+$(BANK_DIR)/abstract/rfc_bank.lef: $(BANK_FINAL)/rfc_bank.lef $(BANK_DIR)/final.def scripts/partition_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/partition_abstract.py $< --def $(BANK_DIR)/final.def \
+		--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(addprefix --cell-lef ,$(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS))) \
+		--edge $(ABSTRACT_EDGE) --output $@
+
 # TOP
 # The top takes the routed partition as a black box, by its final abstract and slow view.
 BANK_VIEWS := $(BANK_FINAL)/rfc_bank_SS.lib
-BANK_ABSTRACT := $(BANK_FINAL)/rfc_bank.lef
+BANK_ABSTRACT := $(BANK_DIR)/abstract/rfc_bank.lef
 TOP_BLOCKS := BLOCK_LIBS=$(BANK_VIEWS) BLOCK_LEFS=$(BANK_ABSTRACT)
 
 nordend_rfc-synth: $(TOP_DIR)/synth/nordend_rfc.v
@@ -117,10 +133,10 @@ $(TOP_DIR)/synth.fingerprint: $(RTL_FILES) constraints/nordend_rfc.func.sdc tool
 		$(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(TOP_DIR)/synth/nordend_rfc.v: $(TOP_DIR)/synth.fingerprint
-	$(call synthesize,nordend_rfc,$(TOP_DIR)/synth,constraints/nordend_rfc.func.sdc,rfc_bank,$(BANK_VIEWS),$(BANK_ABSTRACT))
+	$(call synthesize,nordend_rfc,$(TOP_DIR)/synth,constraints/nordend_rfc.func.sdc,rfc_bank,$(BANK_VIEWS),$(BANK_ABSTRACT),$(RTL_FILES))
 
 $(TOP_DIR)/floorplan.fingerprint: $(TOP_DIR)/synth/nordend_rfc.v constraints/nordend_rfc.func.sdc \
-		flow/nordend_rfc.floorplan.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.floorplan.tcl flow/tracks.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.fingerprint
 	$(call layout,flow/nordend_rfc.floorplan.tcl,$(TOP_DIR),floorplan,NETLIST=$(TOP_DIR)/synth/nordend_rfc.v $(TOP_BLOCKS))
@@ -141,7 +157,7 @@ TOP_REPAIR_BLOCKS := BLOCK_LEFS=$(BANK_ABSTRACT) BLOCK_VIEWS=$(BANK_FINAL)/rfc_b
 
 nordend_rfc-cts: $(TOP_DIR)/cts.odb
 nordend_rfc-route: $(TOP_DIR)/detail.odb
-nordend_rfc-eco: $(TOP_DIR)/final.odb
+nordend_rfc-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.summary.rpt
 nordend_rfc-gds: $(TOP_DIR)/final.gds
 
 TOP_SESSION := flow/nordend_rfc.session.tcl flow/libraries.tcl
@@ -154,19 +170,41 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.fingerprint
 
 # Global routing with its repairs, then the detailed route in a session of its own.
 $(TOP_DIR)/route.fingerprint: $(TOP_DIR)/cts.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.route.tcl \
-		flow/nordend_rfc.detail.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.detail.tcl flow/tracks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
-$(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef &: $(TOP_DIR)/route.fingerprint
+$(TOP_DIR)/detail.odb $(TOP_DIR)/detail.def &: $(TOP_DIR)/route.fingerprint
 	$(call layout,flow/nordend_rfc.route.tcl,$(TOP_DIR),route,$(TOP_REPAIR_BLOCKS))
 	$(call layout,flow/nordend_rfc.detail.tcl,$(TOP_DIR),detail,$(TOP_REPAIR_BLOCKS))
+
+# The routed wires are extracted as the sign-off command extracts them: OpenROAD's extraction of
+# the DEF with the kit's rules and the platform's via resistances. The router's own extraction read
+# the long M7 wires over the partitions up to 50 ps faster (run top_full_3). The date line is
+# blanked, so that an unchanged layout gives the same file.
+OPENROAD ?= openroad
+define extract
+PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BANK_ABSTRACT)" LAYOUT_DEF=$(1) SPEF_OUT=$(2) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+sed -i 's/^\*DATE .*/*DATE ""/' $(2)
+endef
+
+$(TOP_DIR)/detail.spef: $(TOP_DIR)/detail.def $(BANK_ABSTRACT) flow/extract.tcl
+	$(call extract,$<,$@,$(TOP_DIR)/detail_extract.log)
 
 # The timing ECO on the extracted routed layout, then fill, gives the final database.
 $(TOP_DIR)/eco.fingerprint: $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef constraints/nordend_rfc.func.sdc \
 		flow/nordend_rfc.eco.tcl flow/final_outputs.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) \
 		$(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco.fingerprint
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.fingerprint
 	$(call layout,flow/nordend_rfc.eco.tcl,$(TOP_DIR),eco,$(TOP_REPAIR_BLOCKS))
+
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.def $(BANK_ABSTRACT) flow/extract.tcl
+	$(call extract,$<,$@,$(TOP_DIR)/final_extract.log)
+
+# The final reports time the final database on its extracted wires.
+$(TOP_DIR)/final.summary.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/nordend_rfc.final_reports.tcl \
+		flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS)
+	$(call layout,flow/nordend_rfc.final_reports.tcl,$(TOP_DIR),final_reports,$(TOP_REPAIR_BLOCKS))
 
 # The top's DEF names the partition by its abstract, whose cell is then filled from the
 # partition's own GDS, with the fakeram left empty as in the partition.

@@ -155,31 +155,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "partition clocks: $root_delays delay buffers ahead of the registers' tree, $delays ahead of partitions"
 
-# READY INPUT REGISTERS
-# The AXI write slices' registers take axi_wready and axi_awready and drive the write data and
-# address pins. In run route_top_14 the ready side of the data slice missed by 34.7 ps while its
-# data pins kept 18.7 ps, and the address slice read -0.6 ps against 40.5 ps, so these registers
-# take their clock one buffer later on each of their leaf nets. They stood some 13 ps ahead of
-# the registers' mean clock arrival; in run top_full_3 the buffer put 130 of them up to 37.6 ps
-# after it, over the 33.7 ps (5 % of the period) that sign-off allows a port register.
-set ready_leaves [dict create]
-foreach cell [get_fanout -from [get_ports {axi_wready axi_awready}] -endpoints_only -only_cells] {
-    foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-        dict lappend ready_leaves [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-}
-global_route -start_incremental
-dict for {leaf pins} $ready_leaves {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name clkbuf_ready_delay
-}
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "ready registers: [llength [concat {*}[dict values $ready_leaves]]] clock pins behind [dict size $ready_leaves] delay buffers"
-
 # The repairs would size or remove buffers that were placed by hand.
 foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_(partition|delay|root_delay|ready_delay)} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+    if {[regexp {^clkbuf_(partition|delay|root_delay)} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
 
 # HOLD CELLS

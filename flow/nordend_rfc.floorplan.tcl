@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/regions.tcl
+source flow/tracks.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_verilog $::env(NETLIST)
@@ -169,28 +170,16 @@ set handshake_high [expr {$handshake_middle + $handshake_span + 0.2}]
 set strap_clearance 0.12
 proc edge_pin_slots {side skip_low skip_high} {
     global block band_bottom band_top strap_clearance
-    set edge_x [expr {$side eq "west" ? 0 : [[$block getDieArea] xMax]}]
+    set edge_x [ord::dbu_to_microns [expr {$side eq "west" ? 0 : [[$block getDieArea] xMax]}]]
     set straps {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach wire [$swire getWires] {
-                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
-                if {[$wire xMin] > $edge_x || [$wire xMax] < $edge_x} continue
-                lappend straps [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
-            }
-        }
+    foreach box [supply_wires M6] {
+        lassign $box x_min y_min x_max y_max
+        if {$x_min <= $edge_x && $x_max >= $edge_x} { lappend straps [list $y_min $y_max] }
     }
     set slots {}
-    foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
-        for {set track [expr {int(ceil(($band_bottom - $offset) / $pitch))}]} {$offset + $track * $pitch <= $band_top} {incr track} {
-            set y [expr {$offset + $track * $pitch}]
-            if {$y > $skip_low && $y < $skip_high} continue
-            set free 1
-            foreach {low high} $straps {
-                if {$layer eq "M6" && $y > $low - $strap_clearance && $y < $high + $strap_clearance} { set free 0; break }
-            }
-            if {$free} { lappend slots [list [format %.3f $y] $layer] }
+    foreach {layer offset pitch spans} [list M4 0.012 0.048 {} M6 0.016 0.064 $straps] {
+        foreach y [free_tracks $offset $pitch $band_bottom $band_top $spans $strap_clearance] {
+            if {$y <= $skip_low || $y >= $skip_high} { lappend slots [list [format %.3f $y] $layer] }
         }
     }
     return [lsort -real -index 0 $slots]
@@ -258,29 +247,13 @@ if {[lsort $axi_pins] ne [lsort [lmap name $north_ports { string map {\\ {}} $na
     error "AXI pins: the list of [llength $axi_pins] names differs from the [llength $north_ports] AXI ports"
 }
 # The M7 straps end 3 um short of the north edge, under the pins' wires on their way down.
-set top_edge [$block getDieArea]
-set strap_reach [ord::microns_to_dbu 10.0]
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set vertical_straps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7" || [$wire yMax] < [$top_edge yMax] - $strap_reach} continue
-            lappend vertical_straps [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]
-        }
-    }
+foreach box [supply_wires M7] {
+    lassign $box x_min y_min x_max y_max
+    if {$y_max >= $die_top - 10.0} { lappend vertical_straps [list $x_min $x_max] }
 }
-set axi_slots {}
-set offset 0.016
-set pitch 0.064
-for {set track [expr {int(ceil(($axi_west - $offset) / $pitch))}]} {$offset + $track * $pitch <= $memory_east} {incr track} {
-    set x [expr {$offset + $track * $pitch}]
-    set free 1
-    foreach {low high} $vertical_straps {
-        if {$x > $low - $strap_clearance && $x < $high + $strap_clearance} { set free 0; break }
-    }
-    if {$free} { lappend axi_slots [format %.3f $x] }
-}
+set axi_slots [lmap x [free_tracks 0.016 0.064 $axi_west $memory_east $vertical_straps $strap_clearance] { format %.3f $x }]
 set slot_step [expr {double([llength $axi_slots]) / [llength $axi_pins]}]
 puts [format "AXI pins: %d on %d free M7 tracks, one in %.2f" [llength $axi_pins] [llength $axi_slots] $slot_step]
 set index 0

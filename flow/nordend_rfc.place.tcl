@@ -46,13 +46,16 @@ stitch_scan_chains ring_clk {4} 0.54 1 [lsort -real $cuts]
 # This follows the stitching, which connects the scan ports. A port's buffer joins the region of
 # the cells on its other side, since the placer keeps cells of no group out of every region.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+proc is_port_buffer {inst} {
+    regexp {^(input|output)[0-9]+$} [$inst getName]
+}
 set joined 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach term [$net getITerms] {
         set buffer [$term getInst]
-        if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} continue
+        if {![is_port_buffer $buffer]} continue
         foreach side [$buffer getITerms] {
             set far_net [$side getNet]
             if {$far_net eq "NULL" || $far_net eq $net || [$far_net getSigType] ne "SIGNAL"} continue
@@ -108,7 +111,7 @@ proc place_edge_buffers {patterns depth clear_low clear_high} {
         lassign [$port getFirstPinLocation] found pin_x pin_y
         set buffer NULL
         foreach term [[$port getNet] getITerms] {
-            if {[regexp {^(input|output)[0-9]+$} [[$term getInst] getName]]} { set buffer [$term getInst] }
+            if {[is_port_buffer [$term getInst]]} { set buffer [$term getInst] }
         }
         if {!$found || $buffer eq "NULL"} continue
         set width [[$buffer getMaster] getWidth]
@@ -140,12 +143,24 @@ set clearance [ord::microns_to_dbu 12.0]
 place_edge_buffers {fetch_rdata* fetch_rvalid*} 8.0 \
     [expr {[tcl::mathfunc::min {*}$handshake_y] - $clearance}] [expr {[tcl::mathfunc::max {*}$handshake_y] + $clearance}]
 
+# HANDSHAKE FIELD
+# The request registers, arbiters and their hold cells filled 70 to 84 % of the rows within 30 um
+# of the handshake pins (the band's mean is 42 %). Global routing overflowed there on the vertical
+# layers, and the router left 6 shorts beside the pins (run route_top_21). The field is held to
+# half its rows in the global placement. The limit goes once the cells have spread, since the
+# fixed edge cells under it fail the placement check.
+set handshake_low_um [ord::dbu_to_microns [tcl::mathfunc::min {*}$handshake_y]]
+set handshake_high_um [ord::dbu_to_microns [tcl::mathfunc::max {*}$handshake_y]]
+set handshake_field [create_blockage -region [list 0 [expr {$handshake_low_um - 14.0}] 36.0 [expr {$handshake_high_um + 14.0}]] \
+    -max_density 50]
+
 # Cells that repair adds within the placer would join no region, so the placer only weights nets
 # here, and repair follows once the regions are gone.
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+odb::dbBlockage_destroy $handshake_field
 remove_placement_regions
 foreach inst [$block getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {[is_port_buffer $inst] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -187,6 +202,17 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 check_placement
+
+# Sized for their wires, the port buffers stay as they are through the later repairs and the
+# ECO, which had removed two of them (run top_full_3).
+set kept 0
+foreach inst [$block getInsts] {
+    if {[is_port_buffer $inst]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+    }
+}
+puts "port buffers: $kept kept from here on"
 
 # REPORTS
 estimate_parasitics -global_routing

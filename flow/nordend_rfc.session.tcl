@@ -26,9 +26,15 @@ proc time_scan_enable {} {
 # ROUTED STAGES
 # Signals and clocks stay on M2 to M7, below the supply straps on M8 and M9. The platform gives
 # M8 and M9 no resistance, which stops the reports on the grid, so they take the extraction
-# rules' values.
-proc open_routed_stage {database} {
+# rules' values. Extracted wires are read ahead of the constraints, since the port budgets take
+# their reference from the clock arrivals that the wires give.
+proc open_routed_stage {database {spef ""}} {
     read_db $::build_dir/$database
+    if {$spef ne ""} {
+        foreach library_corner $::corners {
+            read_spef {*}[expr {[llength $::corners] > 1 ? [list -corner $library_corner] : {}}] $spef
+        }
+    }
     set ::clock_tree_built 1
     read_sdc constraints/nordend_rfc.func.sdc
     source $::platform/setRC.tcl

@@ -21,7 +21,7 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rfc_bank"
-lef = "$bank_layout/final/rfc_bank.lef"
+lef = "$bank_layout/abstract/rfc_bank.lef"
 gds = "$bank_layout/final.gds"
 lib = { slow = "$bank_layout/final/rfc_bank_SS.lib", typical = "$bank_layout/final/rfc_bank_TT.lib", fast = "$bank_layout/final/rfc_bank_FF.lib" }
 
