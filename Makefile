@@ -64,18 +64,21 @@ $(FLAT_DIR)/%.summary.rpt: $(FLAT_INPUTS)
 		BANK_LAYOUT=$(BANK_DIR) TOP_LAYOUT=$(TOP_DIR))
 
 # PICTURES
-# Layout pictures for the run records, drawn by OpenROAD's image writer without a window.
+# Floorplan pictures for the README and the run records: partitions, SRAMs, the keep-out, cell
+# density and pins, drawn by KLayout without a window. The supply straps are left out.
+PICTURE_LEFS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
 pictures: $(BUILD_DIR)/pictures/rfc_bank.png $(BUILD_DIR)/pictures/nordend_rfc.png
 
-$(BUILD_DIR)/pictures/rfc_bank.png: $(BANK_DIR)/final.def scripts/layout_picture.tcl
+$(BUILD_DIR)/pictures/rfc_bank.png: $(BANK_DIR)/final.def scripts/layout_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.3 \
-		openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/rfc_bank.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(PICTURE_LEFS:%=--lef %) --out $@
 
-$(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_ABSTRACT) scripts/layout_picture.tcl
+$(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_DIR)/final.def $(BANK_ABSTRACT) scripts/layout_picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS=$(BANK_ABSTRACT) LAYOUT_DEF=$< PICTURE=$(abspath $@) \
-		PICTURE_RESOLUTION=0.6 openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/nordend_rfc.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $< --partition-def $(BANK_DIR)/final.def \
+		$(PICTURE_LEFS:%=--lef %) --lef $(BANK_ABSTRACT) --out $@
 
 # SIGN-OFF
 # Each level in full, one at a time, on the layouts that the flow leaves, then the project's own
