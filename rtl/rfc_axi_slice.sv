@@ -23,6 +23,8 @@ module rfc_axi_slice #(
   localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
 
   (* keep *) logic [COPIES-1:0] read_copy;   // read slot, one copy for each group of output bits
+  (* keep *) logic [COPIES-1:0] copy_popped; // next copies if the head leaves
+  (* keep *) logic [COPIES-1:0] copy_held;   // next copies if it stays
 
   assign push = in_valid && in_ready;
   assign second = out_valid && !in_ready;
@@ -54,13 +56,21 @@ module rfc_axi_slice #(
       out_valid <= 1'b0;
       in_ready <= 1'b0;
       read_slot <= 1'b0;
-      read_copy <= '0;
     end else begin
       out_valid <= pending || (out_valid && !out_ready);
       in_ready <= out_ready || !(out_valid && pending);
       read_slot <= read_slot ^ (out_valid && out_ready);
-      read_copy <= read_copy ^ {COPIES{out_valid && out_ready}};
     end
+  end
+
+  // The copies' next values are formed from registers alone, reset included, so that the ready
+  // input meets them only at the last select. The nets are kept so that synthesis does not fold
+  // the ready back into the toggle and the reset.
+  assign copy_popped = rst_n ? (read_copy ^ {COPIES{out_valid}}) : '0;
+  assign copy_held = rst_n ? read_copy : '0;
+
+  always_ff @(posedge clk) begin
+    read_copy <= out_ready ? copy_popped : copy_held;
   end
 
 endmodule
