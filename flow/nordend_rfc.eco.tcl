@@ -78,6 +78,17 @@ check_placement
 detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $build_dir/eco.antenna.rpt
 
+# The wire lanes are no layout, only a bar for the router, and they stand within the wide
+# straps' spacing at ten places, so they go once the wires are in place.
+set lanes 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        odb::dbObstruction_destroy $obstruction
+        incr lanes
+    }
+}
+puts "eco: $lanes wire lanes removed"
+
 # FILL
 place_fill
 drt::check_drc -output_file $build_dir/final.drc.rpt
