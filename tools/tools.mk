@@ -18,13 +18,16 @@ endef
 LAYOUT_CTS_ARGS ?= -max_skew 30
 # The partition's abstract keeps its own shapes within a micron of its edge (-edge_detail).
 LAYOUT_ABSTRACT_ARGS ?= -edge_detail 1.0
+# The top's timing ECO trades area for slack further than the repairs' default (-area_per_period),
+# since its few changed cells cost no area that counts.
+LAYOUT_ECO_OPT_ARGS ?= -area_per_period 20
 
 # $(call layout,SCRIPT,BUILD_DIR,LOG_NAME,SETTINGS)
 # Every run's log is also kept under BUILD_DIR/logs with its start time.
 define layout
 mkdir -p $(2)/logs
 started=$$(date +%Y%m%d-%H%M%S); \
-PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(2) CORNER=SS CORNERS= CTS_ARGS="$(LAYOUT_CTS_ARGS)" ABSTRACT_ARGS="$(LAYOUT_ABSTRACT_ARGS)" BLOCK_LIBS= BLOCK_LEFS= $(4) \
+PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(2) CORNER=SS CORNERS= CTS_ARGS="$(LAYOUT_CTS_ARGS)" ABSTRACT_ARGS="$(LAYOUT_ABSTRACT_ARGS)" ECO_OPT_ARGS="$(LAYOUT_ECO_OPT_ARGS)" BLOCK_LIBS= BLOCK_LEFS= $(4) \
   laypnr -exit $(1) > $(2)/$(3).log 2>&1; status=$$?; \
   cp $(2)/$(3).log $(2)/logs/$(3).$$started.log; \
   if [ $$status -ne 0 ]; then tail -20 $(2)/$(3).log; exit 1; fi
