@@ -1,12 +1,4 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-foreach abstract [split $::env(BLOCK_LEFS)] {
-    if {$abstract ne ""} { read_lef $abstract }
-}
+source flow/kit_views.tcl
 read_def $::env(LAYOUT_DEF)
 
 # Vias take the platform's resistance for each cut layer, in the units of its libraries.

@@ -187,24 +187,30 @@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BANK_ABSTRACT)" LAYOUT_DEF=$(1) SPEF_
 sed -i 's/^\*DATE .*/*DATE ""/' $(2)
 endef
 
-$(TOP_DIR)/detail.spef: $(TOP_DIR)/detail.def $(BANK_ABSTRACT) flow/extract.tcl
+$(TOP_DIR)/detail.spef: $(TOP_DIR)/detail.def $(BANK_ABSTRACT) flow/extract.tcl flow/kit_views.tcl
 	$(call extract,$<,$@,$(TOP_DIR)/detail_extract.log)
 
 # The timing ECO on the extracted routed layout, then fill, gives the final database.
 $(TOP_DIR)/eco.fingerprint: $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef constraints/nordend_rfc.func.sdc \
 		flow/nordend_rfc.eco.tcl flow/final_outputs.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) \
 		$(BANK_ABSTRACT) FORCE
-	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ECO_OPT_ARGS))
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.fingerprint
 	$(call layout,flow/nordend_rfc.eco.tcl,$(TOP_DIR),eco,$(TOP_REPAIR_BLOCKS))
 
-$(TOP_DIR)/final.spef: $(TOP_DIR)/final.def $(BANK_ABSTRACT) flow/extract.tcl
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.def $(BANK_ABSTRACT) flow/extract.tcl flow/kit_views.tcl
 	$(call extract,$<,$@,$(TOP_DIR)/final_extract.log)
 
-# The final reports time the final database on its extracted wires.
-$(TOP_DIR)/final.summary.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/nordend_rfc.final_reports.tcl \
-		flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS)
-	$(call layout,flow/nordend_rfc.final_reports.tcl,$(TOP_DIR),final_reports,$(TOP_REPAIR_BLOCKS))
+# The final reports time the final layout on the sign-off extraction with OpenROAD's timer, as the
+# sign-off command does: the router's timer reads outputs up to 35 ps below it (record
+# timing_agreement_1). Setup at SS and hold at FF, each in a session of its own.
+$(TOP_DIR)/final_%.summary.rpt: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef flow/nordend_rfc.final_reports.tcl \
+		flow/kit_views.tcl $(BANK_FINAL)/rfc_bank_%.lib $(BANK_ABSTRACT)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(TOP_DIR) CORNER=$* BLOCK_LEFS=$(BANK_ABSTRACT) \
+		BLOCK_LIBS=$(BANK_FINAL)/rfc_bank_$*.lib $(OPENROAD) -exit -no_init flow/nordend_rfc.final_reports.tcl \
+		> $(TOP_DIR)/final_reports_$*.log 2>&1 || { tail -20 $(TOP_DIR)/final_reports_$*.log; exit 1; }
+$(TOP_DIR)/final.summary.rpt: $(TOP_DIR)/final_SS.summary.rpt $(TOP_DIR)/final_FF.summary.rpt
+	cat $^ > $@
 
 # The top's DEF names the partition by its abstract, whose cell is then filled from the
 # partition's own GDS, with the fakeram left empty as in the partition.

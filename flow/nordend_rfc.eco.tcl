@@ -22,11 +22,28 @@ foreach inst [$block getInsts] {
 
 # The wires are extracted as sign-off extracts them, so the setup repair aims only for the 5 ps
 # that sign-off keeps in hand, and 5 ps more for the cells and nets that it changes, which it
-# times on estimated wires until the final extraction.
+# times on estimated wires until the final extraction. The port buffers stay, as they are kept
+# from placement on. The setup repair leaves the outputs and the cells that drive them as they
+# are: this timer reads outputs up to 35 ps below sign-off (record timing_agreement_1). In
+# route_top_25 the repair spent itself on outputs that sign-off passes and stopped at -2.4 ps on
+# two AXI ready inputs, and in route_top_27, with the outputs out of its sight, it slowed the AXI
+# write data outputs by 32 ps.
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_opt_config {*}$::env(ECO_OPT_ARGS)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+set output_cells {}
+foreach cell [get_fanin -to [all_outputs] -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 1
+    lappend output_cells $inst
+}
+set_false_path -setup -to [all_outputs]
+repair_timing -setup -setup_margin 10
+unset_path_exceptions -setup -to [all_outputs]
+foreach inst $output_cells { $inst setDoNotTouch 0 }
+puts "eco: [llength $output_cells] cells on output paths held through the setup repair"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3
 set_dont_use $hold_cells

@@ -1,15 +1,24 @@
-source flow/nordend_rfc.session.tcl
-open_routed_stage final.odb $build_dir/final.spef
+# The final reports time the final layout as the sign-off command does: OpenROAD's timer on the
+# DEF and the sign-off extraction, one corner a session, the constraints read after the wires.
+source flow/kit_views.tcl
+set_thread_count $::env(THREADS)
+set build_dir $::env(BUILD_DIR)
+read_def $build_dir/final.def
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/nordend_rfc.func.sdc
 
 # REPORTS
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/final.setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/final.hold.rpt
-source flow/partition_clocks.tcl
-set slow_view [string map [list @CORNER@ [lindex $corners 0]] [lindex [split $::env(BLOCK_VIEWS)] 0]]
-report_partition_clocks clk $slow_view $build_dir/final.partition_clocks.rpt
-report_clock_skew > $build_dir/final.summary.rpt
-report_wns >> $build_dir/final.summary.rpt
-report_tns >> $build_dir/final.summary.rpt
-report_worst_slack -min >> $build_dir/final.summary.rpt
-report_design_area >> $build_dir/final.summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final.summary.rpt
+# Setup at the slow corner, hold at the fast one.
+set summary $build_dir/final_$corner.summary.rpt
+if {$corner eq "FF"} {
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build_dir/final.hold.rpt
+    report_worst_slack -min > $summary
+} else {
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/final.setup.rpt
+    report_clock_skew > $summary
+    report_wns >> $summary
+    report_tns >> $summary
+    report_design_area >> $summary
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+}
