@@ -48,6 +48,16 @@ top_ir_4             ab9928e+  nordend_rfc  sign-off IR      --        --       
 top_timing_checks_1  f93ed20   nordend_rfc  sign-off audit   --        --        --         --        --      --
 flat_3               8f8b04b   both, flat   func SS/FF       -31.8     -1.11     -20.9      --        --      --
 top_full_3           8f8b04b   nordend_rfc  full sign-off    -33.1     -0.222    +5.6       --        34      --
+bank_full_3          cdfc36e   rfc_bank     full sign-off    +7.3      0         +1.4       --        0       6,469
+timing_agreement_1   8f8b04b   nordend_rfc  flow timing      -32.9     --        +5.6       --        --      --
+route_top_22         547f25d+  nordend_rfc  routed, ECO      -19.9     -0.354    +7.4       0         142     156,784
+route_top_23         a0b908e   nordend_rfc  routed, ECO      -22.5     -0.186    +7.5       0         11      157,525
+top_se_23            a0b908e   nordend_rfc  sign-off timing  -21.4     -0.129    +7.4       --        --      --
+route_top_24         4c064ef   nordend_rfc  routed, ECO      -22.5     -0.081    +7.5       0         10      156,770
+route_top_25         a381a79   nordend_rfc  routed, ECO      -2.4      -0.003    +7.5       0         0       156,770
+route_top_26         a381a79+  nordend_rfc  routed, ECO      -2.4      -0.003    +7.5       0         0       --
+route_top_27         a381a79+  nordend_rfc  routed, ECO      -19.5     -0.064    +7.5       0         0       --
+route_top_28         f207e01   nordend_rfc  routed, ECO      +2.6      0         +7.5       0         0       156,818
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
