@@ -132,7 +132,7 @@ foreach clock {clk ring_clk} {
     dict set groups all [concat [dict get $groups partition] [dict get $groups top]]
     lassign [spread [dict get $groups port]] count low mean high early late
     if {!$count} { error "no port registers on $clock" }
-    dict set reference $clock $mean
+    dict set reference $clock [list $early $late]
     puts $summary [format "reference %s %.2f registers %d min %.2f max %.2f early %.2f late %.2f" \
         $clock $mean $count $low $high $early $late]
     puts $summary [format "info %s partition_port_registers %d top_mean %.2f all_mean %.2f" $clock $partition_port \
@@ -141,9 +141,11 @@ foreach clock {clk ring_clk} {
 }
 
 # The constraints as read, with every port delay moved by its clock's reference: inputs arrive
-# that much later, and outputs are captured that much later. Each delay is set again without
-# -add_delay, which would keep the larger of the old and the new value, so a port with delays
-# on two clocks would lose one and is refused.
+# that much later, and outputs are captured that much later. As in the sign-off command, whose
+# reference register takes its late arrival for setup and its early arrival for hold, a -max
+# delay moves by the port registers' mean late arrival and a -min delay by their mean early
+# arrival. Each delay is set again without -add_delay, which would keep the larger of the old and
+# the new value, so a port with delays on two clocks would lose one and is refused.
 write_sdc $prefix.ideal.sdc
 set channel [open $prefix.ideal.sdc]
 set port_clock {}
@@ -154,7 +156,14 @@ foreach line [split [read $channel] \n] {
         error "$port has delays on [dict get $port_clock $port] and $clock"
     }
     dict set port_clock $port $clock
-    set shift [dict get $reference $clock]
+    lassign [dict get $reference $clock] early late
+    if {[string match "* -max*" $rest]} {
+        set shift $late
+    } elseif {[string match "* -min*" $rest]} {
+        set shift $early
+    } else {
+        error "$port has a delay for neither -max nor -min: $line"
+    }
     set moved [expr {$side eq "input" ? $delay + $shift : $delay - $shift}]
     eval [list set_${side}_delay $moved -clock $clock] [string map {" -add_delay" ""} $rest]
 }
