@@ -58,6 +58,9 @@ route_top_25         a381a79   nordend_rfc  routed, ECO      -2.4      -0.003   
 route_top_26         a381a79+  nordend_rfc  routed, ECO      -2.4      -0.003    +7.5       0         0       --
 route_top_27         a381a79+  nordend_rfc  routed, ECO      -19.5     -0.064    +7.5       0         0       --
 route_top_28         f207e01   nordend_rfc  routed, ECO      +2.6      0         +7.5       0         0       156,818
+flat_4               faca362   both, flat   func SS/FF       +3.3      0         +4.3       --        --      --
+gatesim_final_1      cdfc36e+  both         bench, netlist   --        --        --         --        --      --
+gatesim_final_2      faca362   both         bench, netlist   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -73,8 +76,14 @@ post-route ECO* (``route_top_3`` to ``route_top_10``), *Partition signed off*
 sign-off run on the top* (``top_full_2``), *AXI pins, fetch return buffers, the
 bump-fed grid and the top's timing audit* (``route_top_11`` to ``route_top_21``,
 ``top_ir_3``, ``top_ir_4``, ``top_timing_checks_1`` and ``top_se_16``), *Flat
-timing on the layouts of route_top_21* (``flat_3``) and *Full sign-off run on
-the top, bump-fed* (``top_full_3``). A ``+0.0`` setup figure is the flow's
+timing on the layouts of route_top_21* (``flat_3``), *Full sign-off run on
+the top, bump-fed* (``top_full_3``), *The flow's timing against the sign-off
+command's* (``timing_agreement_1``), *Closure of the top* (``route_top_22`` to
+``route_top_28`` and ``top_se_23``), *Bench runs on the final netlists of both
+levels* (``gatesim_final_1``), *Flat timing and the own checks on the layouts
+of route_top_28* (``flat_4`` and ``gatesim_final_2``), *Own checks seen to
+fail* and *Full sign-off runs on the closed layouts* (``bank_full_3`` and
+``top_full_4``). A ``+0.0`` setup figure is the flow's
 own report, which prints met slack as zero. The overflow of ``route_top_1`` is
 that of the incremental route after repair; its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes
