@@ -87,9 +87,9 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_DIR)/final.de
 # its routed layout is checked here again, cell flavours included.
 .PHONY: signoff routed-floorplan-check
 signoff: flow
-	signoff run signoff/rfc_bank.toml -j 8
-	signoff run signoff/nordend_rfc.toml -j 8
-	$(MAKE) -k stage-check routed-floorplan-check flat-timing reset-x-check scan-check equivalence
+	signoff run signoff/rfc_bank.toml -j 8 --record
+	signoff run signoff/nordend_rfc.toml -j 8 --record
+	$(MAKE) -k stage-check routed-floorplan-check flat-timing reset-x-check scan-check equivalence gatesim-final
 
 routed-floorplan-check: $(TOP_DIR)/final.def $(BANK_ABSTRACT)
 	$(PYTHON) scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/final.def \
