@@ -65,6 +65,15 @@ need no layout.
        turned away, a 16 um channel, a cell in the keep-out with no routing
        blockage over it, and 5,000 nets across the band
      - ``python3 -m pytest tests/test_check_floorplan.py``
+   * - Bench on the final netlists (``make gatesim-final``)
+     - The latency and workload runs on both levels' final netlists in the
+       four-state simulator: 64 port-bank pairs at 12 cycles, at least 8000
+       fetch words and 4000 encoded blocks per 1000 cycles, and BENCH PASS
+     - The top's ``fetch_rvalid[3]`` buffer tied low, the partition's first
+       SRAM write enable tied low, the partition netlist left out, a netlist
+       path that does not exist, and a 3 s time limit (record
+       ``gatesim_final_1``)
+     - ``make gatesim-final`` on the altered netlists
    * - Stage check (``scripts/check_stage.py``)
      - Setup slack and router markers of each level's placed and routed stage
      - A summary at -40.12 ps, and a DRC report with three markers
