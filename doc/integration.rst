@@ -2,171 +2,241 @@
 Nordend-RFC integration notes
 =============================
 
-Nordend-RFC is delivered as one hard macro (``nordend_rfc``) that contains eight
-placed copies of the bank partition ``rfc_bank``. The chip has four of them, one
-per decoder cluster. These notes cover what the chip level must provide and what
-the cluster's software must do. Ports and registers are listed in *Nordend-RFC
-ports and registers*.
+Nordend-RFC comes to the chip as one hard macro, ``nordend_rfc``, 367.632 um
+wide and 577.800 um tall. Eight placed copies of the bank partition ``rfc_bank``
+stand in two rows on either side of the band that holds the top logic. The chip
+places four of these macros, one per decoder cluster. The ports and registers
+are listed in *Nordend-RFC ports and registers*, and the behaviour, clocking and
+floorplan are given in *Nordend-RFC specification*.
 
 Clocks
 ======
 
-* ``clk`` runs at 1.485 GHz (673.4 ps), ten times the 148.5 MHz video reference.
-* ``ring_clk`` runs at 250 MHz (4.0 ns) and is asynchronous to ``clk``. It drives
-  only the ring nodes.
-* In mode ``shift`` both clocks run at 200 MHz (5.0 ns) with ``scan_en`` high.
-* The budgets below are relative to the clock at the macro's pins. The macro's
-  own tree balances every partition against the band registers, so the chip level
-  sees one insertion delay per clock.
+The clocks, their periods in modes ``func`` and ``shift`` and the way ``clk``
+reaches the partitions are given in the specification's section Clocks and
+resets.
+
+Reference of the port budgets
+-----------------------------
+
+The port budgets count from the mean clock arrival at the top's own port
+registers. These are the top's registers that a data input reaches and those
+that drive an output. That mean is the time the chip balances against, and it is
+the time from which the sign-off command counts the budgets. A chip register
+that launches into one of the macro's inputs or captures one of its outputs
+should therefore see its clock edge when the port registers do, which is the
+insertion delay below after the edge at the macro's pin.
+
+.. figures from runs flat_4 and handoff_1 on the layout of route_top_28
+
+============  =======  =======  =======
+Clock pin     SS (ps)  TT (ps)  FF (ps)
+============  =======  =======  =======
+``clk``       487.8    363.4    293.9
+``ring_clk``  384.7    289.5    236.5
+============  =======  =======  =======
+
+Each figure at SS and FF is the mean over the port registers of the clock, with
+each register taken midway between its early and late arrival (flat timing). The
+TT figures are those at the head of the hand-off constraints, the mean over all
+the top's registers of the clock, which lies within 1 ps of the port registers'
+at SS and FF. With the 5 % derates, the port registers of ``clk`` arrive at
+522.1 ps late and 453.5 ps early at SS. The sign-off command times setup against
+the late arrival and hold against the early one, and so does flat timing.
+
+A few partition registers meet the top's ports directly. The nine ring output
+registers of ``u_bank7`` drive ``ring_out_valid`` and ``ring_out_data``, and
+``scan_in[0]`` to ``scan_in[4]`` go straight to the first flop of their chains
+in ``u_bank0``. These registers are left out of the reference, and their port
+paths are timed with their own clock arrival against it.
 
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are active low. Both may be asserted
-asynchronously, and each is synchronised inside the macro before release. The
-chip level must keep both clocks running during every reset.
+Both resets are active low, may be asserted asynchronously and are synchronised
+inside the macro before release. Both clocks must run during every reset.
 
-* ``rst_n`` is low for at least 40 ``clk`` cycles and ``ring_rst_n`` for at least
-  8 ``ring_clk`` cycles.
-* The core leaves reset after the fourth rising ``clk`` edge that follows the
-  first edge sampling ``rst_n`` high (E4 in the specification), and the first
-  handshake can complete at the next edge.
-* From the third rising ``clk`` edge after ``rst_n`` falls until E4, every ready
-  and valid output is low, and the chip must complete no handshake on the fetch,
-  writeback or AXI ports.
-* A core reset alone also clears the ring nodes. A ring reset alone keeps every
-  core register and leaves the fetch, writeback and AXI traffic running.
+==============  ============  ============================
+Reset           Clock         Minimum time low
+==============  ============  ============================
+``rst_n``       ``clk``       40 cycles (26.9 ns)
+``ring_rst_n``  ``ring_clk``  8 cycles (32 ns)
+==============  ============  ============================
 
-AXI reset rule
---------------
+Why these lengths are needed, how the ports behave in reset and what each reset
+does alone are given in the specification's section Clocks and resets. In the
+constraints each reset is bounded to one period of its own clock from the pin to
+its synchroniser (673.4 ps and 4.0 ns, 5.0 ns in mode ``shift``), without clock
+latency and with no hold check.
 
-``rst_n`` is the AXI interface reset for both sides, as AXI4 requires of an
-interface reset. The fabric's port (interconnect or memory controller side) must
-be reset by the same signal, or by one that is asserted whenever ``rst_n`` is.
+AXI reset
+---------
 
-* Every transaction in flight is abandoned on both sides. The macro expects no R
-  beat or B response of a transaction issued before the reset, and the fabric
-  must expect no W beat of one.
-* ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are low in reset, and so are
-  ``axi_rready`` and ``axi_bready``. The fabric keeps ``axi_rvalid`` and
-  ``axi_bvalid`` low in reset.
-* The valids fall by the third ``clk`` edge after ``rst_n`` falls, so the fabric
-  must ignore the interface from the assertion of ``rst_n`` on.
+``rst_n`` is the AXI interface reset for both sides. The chip must reset the
+fabric's port (interconnect or memory controller side) with ``rst_n``, or with a
+reset that is asserted whenever ``rst_n`` is.
+
+* The fabric keeps ``axi_rvalid`` and ``axi_bvalid`` low in reset and expects no
+  W beat of a transaction issued before it.
+* The macro's valids fall only by the third ``clk`` edge after ``rst_n`` falls,
+  so the fabric must ignore the interface from the assertion of ``rst_n`` on.
 
 Pins
 ====
 
-Sides and layers
-----------------
-
-========================================  ======  ==============================
-Pins                                      Edge    Layers
-========================================  ======  ==============================
-``fetch_*``                               west    M4, M6, within the band's span
-``wb_*``                                  east    M4, M6, within the band's span
-``axi_*``                                 north   M7
-``ring_*``, clocks, resets, ``scan_*``    south   M7
-========================================  ======  ==============================
-
-The outline is about 1.5 times as tall as wide. The band, where all top logic
-sits, runs across the middle of the outline between the two rows of partitions.
-The chip's thermal and process monitor goes in the 30 x 30 um keep-out centred at
-40 % of the width and 55 % of the height from the south-west corner. The macro
-leaves that square free of cells and of routing on M1 to M5, with a 3 um halo
-free of cells. Layers M8 and M9 carry power.
-
-Pin order
----------
-
-The fetch, writeback and AXI pins follow a fixed order. The south edge is
-ordered by the pin placer from the placed logic, and the abstract gives each
-pin's place.
+The sides and layers of the pins are given in the specification's section Pins
+and layers. The chip must keep the top's pin order exactly as the pin order table
+of the top gives it. That table is generated from the routed layout
+(``make pin-order``) and lists each of the 4,329 signal pins with its direction,
+layer, side and position along the edge, counter-clockwise from the south-west
+corner. As built, the edges are ordered as follows:
 
 * West, south to north: ports 0 to 7, each as ``fetch_rvalid``, ``fetch_req``
   and ``fetch_rdata`` in bit order, on about every second free M4 or M6 track of
   the band's span. ``fetch_valid`` and ``fetch_ready`` of all eight ports stand
-  together in an 8 um window at the middle of the span, because ``fetch_ready``
-  is combinational and has the tightest path of the macro.
+  together in an 8 um window at the middle of the span, next to the request
+  registers and arbiters, because ``fetch_ready`` is combinational.
 * East, south to north: ports 0 to 3, each as ``wb_valid``, ``wb_ready`` and
   ``wb_data`` in bit order, on about every eighth free M4 or M6 track of the
   band's span.
-* North, west to east, on M7 over the second and third columns, each on a free
-  track about one in four, clear of the M7 straps: ``axi_rdata[127:0]``,
-  ``axi_rvalid``, ``axi_rready``, ``axi_rresp``, ``axi_rlast``,
-  ``axi_rdata[255:128]``, then the read address channel (``axi_arvalid``,
-  ``axi_arready``, ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,
-  ``axi_arburst``, ``axi_arcache``, ``axi_arprot``), the response
-  (``axi_bvalid``, ``axi_bready``, ``axi_bresp``), ``axi_awaddr[19:0]``,
-  ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[39:20]`` and the other write
-  address fields, and ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``,
-  ``axi_wvalid``, ``axi_wready``, ``axi_wlast``, ``axi_wstrb[31:16]``,
-  ``axi_wdata[255:128]``. Each ready pin stands in the middle of the data that
-  it loads.
+* North, west to east, on about one free M7 track in four over columns 1 and 2,
+  clear of the M7 straps: ``axi_rdata[127:0]``, ``axi_rvalid``, ``axi_rready``,
+  ``axi_rresp``, ``axi_rlast``, ``axi_rdata[255:128]``, then the read address
+  channel, the write response, ``axi_awaddr[19:0]``, ``axi_awvalid``,
+  ``axi_awready``, ``axi_awaddr[39:20]`` with the other write address fields,
+  and ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wvalid``,
+  ``axi_wready``, ``axi_wlast``, ``axi_wstrb[31:16]``, ``axi_wdata[255:128]``.
+  Each ready pin stands in the middle of the data that it loads.
 * South: ``clk`` at the middle of the edge, and the ring, reset and scan pins
-  elsewhere along it.
+  where the pin placer put them from the placed logic. This order can move with
+  a new layout, so the chip keeps the one of the table delivered with the
+  hand-off.
+
+The partition's pin order table is internal. The partition's pins all face the
+band and meet only the top's wires, so the chip never sees them.
 
 Budgets
 =======
 
-Input delays are the external arrival after the launching edge, and output
-delays are the external time needed before the capturing edge. Every port is
-driven by a ``BUFx4`` of the kit and loaded with 4 fF in our constraints.
+Input delays are the external arrival after the reference edge, and output
+delays are the external time needed before the capturing reference edge. The
+minimum delay is 0 on every port. Our constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` of the kit and load every output with 4 fF, and the chip's
+own drivers and loads should be no worse. Corners, derates and uncertainty are
+given in the specification's section Timing corners and margins.
 
-=================  =============  ==========  ===========  =====================
-Interface          Clock          Input       Output       Note
-=================  =============  ==========  ===========  =====================
-fetch              ``clk``        300 ps      300 ps       ``fetch_ready`` is
-                                                           combinational
-writeback          ``clk``        270 ps      270 ps
-AXI                ``clk``        370 ps      370 ps       fabric stop is farther
-                                                           away
-ring               ``ring_clk``   1.4 ns      1.4 ns
-scan               shift clocks   shift only  shift only
-=================  =============  ==========  ===========  =====================
+=========================================  ============  ===========  ============
+Ports                                      Clock         Input (ps)   Output (ps)
+=========================================  ============  ===========  ============
+``fetch_valid``, ``fetch_req``,            ``clk``       300          300
+``fetch_ready``, ``fetch_rvalid``,
+``fetch_rdata``
+``wb_valid``, ``wb_data``, ``wb_ready``    ``clk``       270          270
+``axi_*``                                  ``clk``       370          370
+``ring_in_*``, ``ring_out_*``              ``ring_clk``  1,400        1,400
+``scan_in[3:0]``, ``scan_out[3:0]``        ``clk``       168.4        168.4
+``scan_in[4]``, ``scan_out[4]``            ``ring_clk``  1,000        1,000
+=========================================  ============  ===========  ============
 
-Setup uncertainty is 20 ps and hold uncertainty 8 ps on every clock, with 5 %
-OCV, setup at SS (0.63 V, 100 C) and hold at SS and FF. ``fetch_ready`` comes
-from the request registers through the arbiters without an output register, so
-it has 353 ps from the clock edge to the pin (673.4 - 300 - 20 ps).
+``fetch_ready`` is the one combinational output, and it never depends on
+``fetch_valid`` in the same cycle. The scan ports take a quarter
+of the period in both modes, which is 1,250 ps in mode ``shift``, and every other
+port keeps the budget above in that mode. ``scan_en`` is held by case analysis,
+low in ``func`` and high in ``shift``.
 
-The macro's share of static IR drop is 2.0 % in the top and 1.0 % inside each
-partition, 3 % per rail in all. The chip grid must feed it at the bump
-footprints, 16 um pads on a 50 um pitch for each rail, VDD and VSS interleaved:
-VDD bumps centred at (37.5 + 50i, 37.5 + 50j) um and VSS bumps at
-(12.5 + 50i, 12.5 + 50j) um from the macro's south-west corner, 77 and 84 of
-them within the outline. The macro's M8 and M9 straps, 1.6 um wide, repeat every
-10 um for each rail, so that every bump lands where two straps of its rail cross.
-The SRAM power behind these figures is an estimate of 3 mW per macro.
+Supply and power
+================
 
-Scan
-====
+Supply pins
+-----------
 
-There are 5 chains, 4 on ``clk`` (``scan_in[3:0]``, ``scan_out[3:0]``) and 1 on
-``ring_clk`` (``scan_in[4]``, ``scan_out[4]``). Each runs through the top's own
-segment and then ``u_bank0`` to ``u_bank7`` in series. ``scan_en`` selects shift
-and also enables every clock gate, and it is held low in mode ``func``. Chain
-lengths are reported by the scan step of the flow.
+The macro takes its supply on M9. In the hand-off abstract every M9 strap is a
+pin of its rail, 1.6 um wide and running south to north, every 10 um for each
+rail.
 
-Ring usage
-==========
+======  ======  ===========================  ===============
+Rail    Straps  Centre x (um)                y (um)
+======  ======  ===========================  ===============
+VDD     36      7.5 + 10k, k = 0 to 35       6.7 to 568.3
+VSS     37      2.5 + 10k, k = 0 to 36       1.7 to 573.3
+======  ======  ===========================  ===============
 
-The ring is a daisy chain of nine nodes, the top at hop 0 and ``u_bank0`` to
-``u_bank7`` at hops 1 to 8. The host drives ``ring_in`` and reads ``ring_out``.
+The M8 straps run west to east at the same pitch below them. The abstract
+obstructs M9 only in the gaps between the straps, and the layers below over the
+whole outline, so the chip routes nothing across the macro.
 
-* The host sends one 6-byte packet and waits until it has left ``ring_out``
-  before sending the next, so at most one packet is on the ring.
-* A packet leaves within 400 ``ring_clk`` cycles. A packet that comes back with
-  done = 0 addressed no node.
-* Either reset loses a packet on the ring. The host sends it again after a
-  timeout of 400 cycles. A command lost this way has not taken effect, and one
-  that took effect is never repeated.
-* After a ring reset the first packet may start in the cycle after the fourth
-  rising ``ring_clk`` edge, counting from the first edge that samples
-  ``ring_rst_n`` high. After a core reset it may start at the fifth rising
-  ``ring_clk`` edge after ``rst_n`` rises.
+Bumps and drop
+--------------
+
+The top's drop figure assumes the chip's bumps over the macro in the following
+pattern, measured from the macro's south-west corner:
+
+* 16 um pads on a 50 um pitch for each rail, VDD and VSS interleaved
+* VDD pads centred at (37.5 + 50i, 37.5 + 50j) um and VSS pads at
+  (12.5 + 50i, 12.5 + 50j) um
+* only pads wholly on the macro, 77 for VDD (7 x 11) and 84 for VSS (7 x 12)
+
+Every pad lands where an M8 and an M9 strap of its rail cross, and the analysis
+feeds it along the 16 um of M9 strap under it. A chip bump map that differs over
+the macro needs the top's drop measured again on that map.
+
+Static drop is shared out as 1.0 % of the supply inside each partition and
+2.0 % in the top, 3 % per rail in all, as the specification's section Power and
+cells gives it.
+
+.. figures from runs top_full_4 and bank_full_3
+
+The top's drop from its bumps is 1.67 % on VDD and 1.46 % on VSS, and the
+partition's own is 0.61 % on VDD and 0.63 % on VSS.
+
+Power
+-----
+
+Power on the bench's workload at TT:
+
+.. figures from runs top_full_4 and bank_full_3
+
+===============================  ==========
+Part                             Power (mW)
+===============================  ==========
+top's own cells                  104.1
+eight partitions                 276.0
+of which the 32 SRAM macros      228.0
+macro in all                     380.1
+===============================  ==========
+
+The SRAM figures, and every total that includes them, rest on the macro's
+typical-only view and its estimate of 3 mW a macro, so they are estimates.
+
+Monitor keep-out
+================
+
+The chip's thermal and process monitor goes in a 30 x 30 um square centred at
+40 % of the width and 55 % of the height from the macro's south-west corner,
+which is (147.053, 317.790) um. The square lies in the band over column 1
+(banks 2 and 3).
+
+==========  ========================================  ==============================
+Layers      Area (um)                                 Macro content
+==========  ========================================  ==============================
+cells       (129.053, 299.790) to (165.053, 335.790)  none, the square with a 3 um
+                                                      halo and no rows under it
+M1 to M5    (132.053, 302.790) to (162.053, 332.790)  none
+M6, M7      the square                                band wires may cross it, and
+                                                      the supply straps do
+M8, M9      the square                                supply straps
+==========  ========================================  ==============================
+
+Note that the hand-off abstract does not open the square. It obstructs M1 to M5
+over the whole outline, keep-out included, so the chip must cut the square out
+of the abstract's obstructions before it places and connects the monitor.
 
 Software sequence
 =================
+
+The host reaches the registers over the ring under the rules of the
+specification's section Register ring, one packet at a time and sent again after
+a reset.
 
 Configure, once per frame and with the fill idle (``BAND_STATUS[22]`` low):
 
@@ -200,3 +270,141 @@ Write back and drain:
    may it be used as a reference (``FILL_BASE``) or may its drain base be
    rewritten. ``DRAIN_STATUS[25:24]`` and ``AXI_ERRORS[31:16]`` show whether
    any write failed.
+
+Scan
+====
+
+Each of the five chains runs from its ``scan_in`` pin through ``u_bank0`` to
+``u_bank7`` in series, then through the top's own segment to its ``scan_out``
+pin. The kit's scan flop has only an inverted output, so every stage inverts, and
+a chain with an odd number of flops returns the inverse of what was shifted in.
+
+.. figures from run route_top_28
+
+=====  ============  =========  ===========  ========  =============
+Chain  Clock         Each copy  Top segment  In all    Output
+=====  ============  =========  ===========  ========  =============
+0      ``clk``       1,937      7,937        23,433    inverted
+1      ``clk``       1,937      7,937        23,433    inverted
+2      ``clk``       1,937      7,937        23,433    inverted
+3      ``clk``       1,934      7,937        23,409    inverted
+4      ``ring_clk``  68         82           626       not inverted
+=====  ============  =========  ===========  ========  =============
+
+In mode ``shift`` both clocks run at 5.0 ns (200 MHz) with ``scan_en`` high,
+chains 0 to 3 on ``clk`` and chain 4 on ``ring_clk``. The two shift clocks have
+no phase relation, and the crossings between them keep a bound of one shift
+period without hold checks. ``scan_en`` also opens every clock gate. Only the
+shift is constrained. Capture, and the change of ``scan_en`` between shift and
+capture, have no mode in the constraints.
+
+Hand-off
+========
+
+The macro goes to the chip level as the files below, which ``make handoff``
+builds from the routed layouts of both levels into ``build/handoff/nordend_rfc/``
+and ``build/handoff/rfc_bank/``. Each level has the same set of files, named
+after the level. ``build/handoff/MANIFEST`` gives the commit at which the set was
+put together, any change in the working tree at that time, and the SHA-256 of
+every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top's with the eight partitions merged in
+   * - ``LEVEL.lef``
+     - abstract, the top's with its M9 straps as VDD and VSS pins
+   * - ``LEVEL.v``
+     - netlist without fill, tap and decap cells
+   * - ``LEVEL.physical.v``
+     - netlist of every cell with its supply connections, for LVS at the chip
+       level
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model of mode ``func`` at each corner
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics at each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode as read on the routed layout
+
+* The SRAM macros are empty cells in the GDS, because the kit gives an abstract
+  only.
+* The kit has one set of extraction rules, so the three SPEF files carry the same
+  wires and the corners differ in their cells.
+* The timing models are written from the functional constraints without their
+  driving cells. Their arcs run from the ``clk`` and ``ring_clk`` pins, so a chip
+  that times the macro through them needs no separate insertion delay. The top's
+  models take the partition's own model at each corner.
+* The constraints count the port budgets from each clock's mean arrival at the
+  registers, resolved into a reference register pin. The head of each file gives
+  that arrival at every corner and the pin that stands for it. They are plain
+  constraints, read without warning at FF in a session that has none of the
+  sign-off command's procedures.
+* Every pin's layer, edge and position is listed in the pin order tables, which
+  ``make pin-order`` generates from the routed layouts.
+
+The hand-off was built by run ``handoff_1`` at commit ``faca362`` from the layouts
+of ``route_3`` and ``route_top_28``. Each abstract read without a warning in a
+session of its own, the top's with its supply pins on M9 alone, and each set of
+constraints read without a warning in a session of the fast corner alone. The
+GDS, netlists and partition views are the flow's own files, which the sign-off
+runs ``bank_full_3`` and ``top_full_4`` judged.
+
+Partition budgets
+-----------------
+
+One budget holds for the partition at all eight positions, the one in its own
+constraints. It counts from the mean clock arrival at the partition's own
+registers, which the head of the partition's hand-off constraints gives at every
+corner. The minimum delay is 0 on every port, and mode ``shift`` keeps the same
+shares of its 5.0 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 22 16
+
+   * - Ports
+     - Clock
+     - Budget
+     - Time (ps)
+   * - Inputs ``rst_n``, ``fetch_in_*``, ``fill_in_*``, ``wb_in_*``,
+       ``drain_credit``, ``flush_timeout``, ``scan_in[3:0]``
+     - ``clk``
+     - arrive at 55 % of 673.4 ps
+     - 370.4
+   * - Outputs ``fetch_out_pixels``, ``fill_credit``, ``wb_credit``,
+       ``drain_out_*``, ``scan_out[3:0]``
+     - ``clk``
+     - required by 45 % of 673.4 ps
+     - 303.0
+   * - Inputs ``ring_rst_n``, ``ring_in_*``, ``scan_in[4]``
+     - ``ring_clk``
+     - arrive at 55 % of 4.0 ns
+     - 2,200
+   * - Outputs ``ring_out_*``, ``scan_out[4]``
+     - ``ring_clk``
+     - required by 45 % of 4.0 ns
+     - 1,800
+
+Because the budget is one set for all eight positions, a position that misses is
+fixed in the layout and never by loosening the budget. Flat timing runs both
+levels' routed netlists and parasitics together and reports the worst path
+through the pins of each copy, other than its clocks, in mode ``func``:
+
+.. figures from run flat_4
+
+=========  ====================  ===================  ===================  ==================
+Copy       Setup into, SS (ps)   Setup out, SS (ps)   Hold into, FF (ps)   Hold out, FF (ps)
+=========  ====================  ===================  ===================  ==================
+u_bank0    +151.97               +95.05               +32.68               +24.77
+u_bank1    +95.05                +78.47               +36.28               +28.11
+u_bank2    +78.47                +166.27              +25.72               +24.42
+u_bank3    +166.27               +87.19               +16.53               +31.92
+u_bank4    +87.19                +145.75              +22.05               +16.56
+u_bank5    +145.75               +88.51               +25.59               +16.29
+u_bank6    +88.51                +129.40              +23.14               +27.99
+u_bank7    +150.31               +111.11              +22.46               +22.96
+=========  ====================  ===================  ===================  ==================

@@ -61,6 +61,8 @@ route_top_28         f207e01   nordend_rfc  routed, ECO      +2.6      0        
 flat_4               faca362   both, flat   func SS/FF       +3.3      0         +4.3       --        --      --
 gatesim_final_1      cdfc36e+  both         bench, netlist   --        --        --         --        --      --
 gatesim_final_2      faca362   both         bench, netlist   --        --        --         --        --      --
+bank_release_1       f207e01   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
+top_full_4           f207e01   nordend_rfc  full sign-off    +2.6      0         +7.5       --        24      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
