@@ -1,5 +1,6 @@
-# The kit's LEF and the partition's abstract, and with LIBERTY set the Liberty views of CORNER, for
-# the OpenROAD sessions that read the routed DEF.
+# The kit's LEF and the partition's abstract, and with CORNER set the Liberty views of that corner,
+# for the OpenROAD sessions that read the routed DEF. The layout tool's libraries.tcl cannot serve
+# here, because OpenROAD takes no set_dont_use before a design is read.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL R} {

@@ -1,5 +1,6 @@
-# The final reports time the final layout as the sign-off command does: OpenROAD's timer on the
-# DEF and the sign-off extraction, one corner a session, the constraints read after the wires.
+# LAYOUT AND WIRES
+# OpenROAD's timer on the DEF and the sign-off extraction, one corner a session, with the
+# constraints read after the wires, as the sign-off command times the layout.
 source flow/kit_views.tcl
 set_thread_count $::env(THREADS)
 set build_dir $::env(BUILD_DIR)
@@ -19,6 +20,5 @@ if {$corner eq "FF"} {
     report_clock_skew > $summary
     report_wns >> $summary
     report_tns >> $summary
-    report_design_area >> $summary
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 }
