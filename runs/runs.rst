@@ -63,6 +63,7 @@ gatesim_final_1      cdfc36e+  both         bench, netlist   --        --       
 gatesim_final_2      faca362   both         bench, netlist   --        --        --         --        --      --
 bank_release_1       f207e01   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
 top_full_4           f207e01   nordend_rfc  full sign-off    +2.6      0         +7.5       --        24      --
+handoff_1            faca362   both         hand-off views   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -84,8 +85,9 @@ command's* (``timing_agreement_1``), *Closure of the top* (``route_top_22`` to
 ``route_top_28`` and ``top_se_23``), *Bench runs on the final netlists of both
 levels* (``gatesim_final_1``), *Flat timing and the own checks on the layouts
 of route_top_28* (``flat_4`` and ``gatesim_final_2``), *Own checks seen to
-fail* and *Full sign-off runs on the closed layouts* (``bank_full_3`` and
-``top_full_4``). A ``+0.0`` setup figure is the flow's
+fail* and *Full sign-off runs on the closed layouts* (``bank_full_3``,
+``bank_release_1`` and ``top_full_4``). ``handoff_1`` is described in the
+integration notes, section Hand-off. A ``+0.0`` setup figure is the flow's
 own report, which prints met slack as zero. The overflow of ``route_top_1`` is
 that of the incremental route after repair; its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes

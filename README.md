@@ -31,9 +31,9 @@ judged it with the GDS written without time stamps (commit cdfc36e).
 | | `nordend_rfc`: +2.6 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.3 ps at TT and +94.5 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +2.6 ps | top_full_4, f207e01 |
 | Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.5 ps at FF in the sign-off command, both modes | bank_full_3, cdfc36e; top_full_4, f207e01 |
 | Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +3.3 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_4, faca362 |
-| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload`; gatesim_final_2, faca362 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload`; gatesim_final_2, faca362 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency`; gatesim_final_2, faca362 |
+| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, f207e01; gatesim_final_2, faca362 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, f207e01; gatesim_final_2, faca362 |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, f207e01; gatesim_final_2, faca362 |
 | SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 10.1 % routed | route_3, acd979a; route_top_28, f207e01 |
 | Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
 | Channels at most 12 um | 11.664 um | route_top_28, f207e01 |
@@ -43,7 +43,7 @@ judged it with the GDS written without time stamps (commit cdfc36e).
 | Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.67 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_3, cdfc36e; top_full_4, f207e01 |
 | Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.1 mW, 104.1 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_3, cdfc36e; top_full_4, f207e01 |
 | DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: LVS clean; 24 DRC markers beyond the stock blocks' on the 430 windows drawn, all V4 spacing at the partitions' pin edges | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and about 93,000 synthesised, `CANDIDATES` = 4 | bank_full_3, cdfc36e; synthesis_1, a74bd9d and 4ccdd48 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_3, cdfc36e; top_full_4, f207e01 |
 | SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: FAIL, 27 checks pass; failed: drc, levels | bank_full_3, cdfc36e; top_full_4, f207e01 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
