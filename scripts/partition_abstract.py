@@ -806,9 +806,12 @@ def rebuild(abstract, layout):
     deep = (inner[0] + 1, inner[1] + 1, inner[2] - 1, inner[3] - 1)
     band = defaultdict(set)
     ends = defaultdict(set)
+    cuts = defaultdict(set)
     for net, layer, rect in layout.shapes:
         if layer not in metal:
             continue
+        if technology["types"][layer] == "CUT":
+            cuts[net].add((layer, rect))
         for piece in subtract(rect, inner):
             band[net].add((layer, piece))
         pieces = subtract(rect, deep)
@@ -832,7 +835,7 @@ def rebuild(abstract, layout):
             raise AbstractError(f"pin {name}: the abstract's shapes {sorted(shapes)} differ from the DEF's "
                                 f"{sorted(placed['shapes'])}")
         net = placed["net"]
-        # The net's own cuts are left out: a port on a cut layer is no landing place for the router.
+        # The net's own cuts are no port: a port on a cut layer is no landing place for the router.
         wires = [(layer, rect) for layer, rect in ends.get(net, ())
                  if technology["types"][layer] == "ROUTING" and (layer, rect) not in shapes]
         reaching = [rect for layer, rect in wires for pin_layer, pin_rect in shapes
@@ -849,6 +852,12 @@ def rebuild(abstract, layout):
         for layer, rect in shapes:
             supply_rects[layer].append(rect)
     obstructions = defaultdict(set)
+    # A pin net's own cuts are no port, but the top's router must keep its cuts clear of them: each
+    # stands whole as an obstruction on its cut layer. Left out, the top put its V4 cuts within
+    # 33 nm of a pin's own V4 cut (24 spacing markers in run top_full_4).
+    for net in pin_nets:
+        for layer, rect in cuts.get(net, ()):
+            obstructions[layer].add(rect)
     for net, shapes in band.items():
         if net in pin_nets:
             continue

@@ -54,8 +54,9 @@ def test_edge_band_holds_the_exact_shapes(tmp_path):
     assert um(2.135, 3.631, 3.509, 3.649) in obstructions["M2"]
     assert um(1, 1, 3, 3) in obstructions["M2"]
     assert um(0.5, 0.5, 3.5, 3) not in obstructions["M2"]
-    assert obstructions["V1"] == {um(2.135, 3.631, 2.153, 3.649)}
-    assert "V2" not in obstructions
+    # A pin net's own cuts stand whole among the obstructions, on their cut layers.
+    assert obstructions["V1"] == {um(2.135, 3.631, 2.153, 3.649), um(2.063, 3.891, 2.081, 3.909)}
+    assert obstructions["V2"] == {um(2.491, 3.891, 2.509, 3.909)}
     assert obstructions["LVTN"] == {um(1, 1, 3, 3)}
     own = {rect for pin in ("a", "b") for layer, rect in ports[pin]}
     assert not any(rect in own for rects in obstructions.values() for rect in rects)
