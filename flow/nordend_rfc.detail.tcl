@@ -10,6 +10,17 @@ open_routed_stage groute.odb
 # ring, scan and reset pins on the south), so that no wire runs nearer it there than the next
 # track but one. They are closed only for the detailed route, because global routing counted
 # them against the pins' own tracks and overflowed.
+# axi_arready, axi_awready and axi_wready each pass through logic after that wire, where every
+# other AXI port meets or leaves a register at once, and they had the least setup slack in
+# route_top_28 (+2.6, +7.3 and +2.8 ps). With one track closed on each side, other wires still ran
+# two tracks away: in route_top_29 axi_wstrb[14] and axi_wstrb[15] did so on both sides of
+# axi_wready for the whole row, 18.8 of its 27.9 fF, and it missed setup by 9.7 ps. Their lanes
+# close two tracks on each side, so that with their neighbours' lanes (pins three or four tracks
+# away) no other wire runs within three tracks of them. Closing two tracks beside every pin
+# leaves the AXI field no free track, and the detailed route then stalled at 3,279 violations
+# (route_top_30). A non-default spacing rule on the three nets instead sent axi_wready's wire
+# round through a channel on M5 in global routing (-48.5 ps, route_top_31).
+set wide_lane_pins {axi_arready axi_awready axi_wready}
 source flow/tracks.tcl
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -35,7 +46,12 @@ foreach port [$block getBTerms] {
     set lane_high [tcl::mathfunc::max {*}[dict get $rows $row]]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     incr lane_pins
-    foreach track [list [expr {$x - $pitch}] [expr {$x + $pitch}]] {
+    set reach [expr {[lsearch -exact $wide_lane_pins [$port getName]] >= 0 ? 2 : 1}]
+    set tracks {}
+    for {set step 1} {$step <= $reach} {incr step} {
+        lappend tracks [expr {$x - $step * $pitch}] [expr {$x + $step * $pitch}]
+    }
+    foreach track $tracks {
         set clear 1
         foreach strap $straps {
             if {$track + $clearance > [lindex $strap 0] && $track - $clearance < [lindex $strap 1]} { set clear 0; break }
