@@ -27,13 +27,13 @@ that launches into one of the macro's inputs or captures one of its outputs
 should therefore see its clock edge when the port registers do, which is the
 insertion delay below after the edge at the macro's pin.
 
-.. figures from runs flat_4 and handoff_1 on the layout of route_top_28
+.. figures from runs flat_5 and handoff_2 on the layout of route_top_32
 
 ============  =======  =======  =======
 Clock pin     SS (ps)  TT (ps)  FF (ps)
 ============  =======  =======  =======
-``clk``       487.8    363.4    293.9
-``ring_clk``  384.7    289.5    236.5
+``clk``       487.5    363.3    293.8
+``ring_clk``  383.7    288.7    235.7
 ============  =======  =======  =======
 
 Each figure at SS and FF is the mean over the port registers of the clock, with
@@ -41,7 +41,7 @@ each register taken midway between its early and late arrival (flat timing). The
 TT figures are those at the head of the hand-off constraints, the mean over all
 the top's registers of the clock, which lies within 1 ps of the port registers'
 at SS and FF. With the 5 % derates, the port registers of ``clk`` arrive at
-522.1 ps late and 453.5 ps early at SS. The sign-off command times setup against
+521.7 ps late and 453.2 ps early at SS. The sign-off command times setup against
 the late arrival and hold against the early one, and so does flat timing.
 
 A few partition registers meet the top's ports directly. The nine ring output
@@ -346,12 +346,13 @@ every file.
 * Every pin's layer, edge and position is listed in the pin order tables, which
   ``make pin-order`` generates from the routed layouts.
 
-The hand-off was built by run ``handoff_1`` at commit ``faca362`` from the layouts
-of ``route_3`` and ``route_top_28``. Each abstract read without a warning in a
-session of its own, the top's with its supply pins on M9 alone, and each set of
-constraints read without a warning in a session of the fast corner alone. The
-GDS, netlists and partition views are the flow's own files, which the sign-off
-runs ``bank_full_3`` and ``top_full_4`` judged.
+The hand-off was built by run ``handoff_2`` at commit ``3e231c3`` (with records
+and documents changed in the working tree) from the layouts of ``route_3`` and
+``route_top_32``. Each abstract read without a warning in a session of its own,
+the top's with its supply pins on M9 alone, and each set of constraints read
+without a warning in a session of the fast corner alone. The GDS, netlists and
+partition views are the flow's own files, which the sign-off runs
+``bank_full_4`` and ``top_full_5`` judged.
 
 Partition budgets
 -----------------
@@ -394,17 +395,17 @@ fixed in the layout and never by loosening the budget. Flat timing runs both
 levels' routed netlists and parasitics together and reports the worst path
 through the pins of each copy, other than its clocks, in mode ``func``:
 
-.. figures from run flat_4
+.. figures from run flat_5
 
 =========  ====================  ===================  ===================  ==================
 Copy       Setup into, SS (ps)   Setup out, SS (ps)   Hold into, FF (ps)   Hold out, FF (ps)
 =========  ====================  ===================  ===================  ==================
-u_bank0    +151.97               +95.05               +32.68               +24.77
-u_bank1    +95.05                +78.47               +36.28               +28.11
-u_bank2    +78.47                +166.27              +25.72               +24.42
-u_bank3    +166.27               +87.19               +16.53               +31.92
-u_bank4    +87.19                +145.75              +22.05               +16.56
-u_bank5    +145.75               +88.51               +25.59               +16.29
-u_bank6    +88.51                +129.40              +23.14               +27.99
-u_bank7    +150.31               +111.11              +22.46               +22.96
+u_bank0    +146.67               +111.51              +33.10               +24.39
+u_bank1    +111.51               +82.61               +37.17               +28.36
+u_bank2    +82.61                +158.84              +25.39               +25.29
+u_bank3    +158.84               +90.83               +16.36               +31.41
+u_bank4    +90.83                +146.17              +22.71               +16.54
+u_bank5    +146.17               +90.71               +26.09               +17.05
+u_bank6    +90.71                +132.24              +23.70               +27.42
+u_bank7    +149.62               +117.73              +22.60               +22.61
 =========  ====================  ===================  ===================  ==================

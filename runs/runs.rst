@@ -64,6 +64,15 @@ gatesim_final_2      faca362   both         bench, netlist   --        --       
 bank_release_1       f207e01   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
 top_full_4           f207e01   nordend_rfc  full sign-off    +2.6      0         +7.5       --        24      --
 handoff_1            faca362   both         hand-off views   --        --        --         --        --      --
+route_top_29         e9371fd   nordend_rfc  routed, ECO      -9.7      -0.062    +7.4       0         0       --
+route_top_30         e9371fd+  nordend_rfc  detailed route   --        --        --         0         3,279   --
+route_top_31         e9371fd+  nordend_rfc  routed, ECO      -48.5     -0.536    --         0         0       --
+route_top_32         b519045   nordend_rfc  routed, ECO      +7.3      0         +7.4       0         0       --
+bank_full_4          424b351+  rfc_bank     full sign-off    +7.3      0         +1.4       --        0       6,469
+bank_release_2       e9371fd   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
+flat_5               3e231c3   both, flat   func SS/FF       +8.4      0         +4.3       --        --      --
+gatesim_final_3      3e231c3   both         bench, netlist   --        --        --         --        --      --
+handoff_2            3e231c3+  both         hand-off views   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -86,7 +95,10 @@ command's* (``timing_agreement_1``), *Closure of the top* (``route_top_22`` to
 levels* (``gatesim_final_1``), *Flat timing and the own checks on the layouts
 of route_top_28* (``flat_4`` and ``gatesim_final_2``), *Own checks seen to
 fail* and *Full sign-off runs on the closed layouts* (``bank_full_3``,
-``bank_release_1`` and ``top_full_4``). ``handoff_1`` is described in the
+``bank_release_1`` and ``top_full_4``), *The partition pins' own cuts, and
+wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
+*Flat timing and the own checks on the layouts of route_top_32* (``flat_5`` and
+``gatesim_final_3``). ``handoff_1`` and ``handoff_2`` are described in the
 integration notes, section Hand-off. A ``+0.0`` setup figure is the flow's
 own report, which prints met slack as zero. The overflow of ``route_top_1`` is
 that of the incremental route after repair; its first global route had none. A
