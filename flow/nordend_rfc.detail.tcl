@@ -15,11 +15,12 @@ open_routed_stage groute.odb
 # route_top_28 (+2.6, +7.3 and +2.8 ps). With one track closed on each side, other wires still ran
 # two tracks away: in route_top_29 axi_wstrb[14] and axi_wstrb[15] did so on both sides of
 # axi_wready for the whole row, 18.8 of its 27.9 fF, and it missed setup by 9.7 ps. Their lanes
-# close two tracks on each side, so that with their neighbours' lanes (pins three or four tracks
-# away) no other wire runs within three tracks of them. Closing two tracks beside every pin
-# leaves the AXI field no free track, and the detailed route then stalled at 3,279 violations
-# (route_top_30). A non-default spacing rule on the three nets instead sent axi_wready's wire
-# round through a channel on M5 in global routing (-48.5 ps, route_top_31).
+# close two tracks on each side, so that with their neighbours' lanes (pins three or four
+# tracks away) no other wire runs nearer than three tracks to them. With every track within
+# three of each pin's own closed instead, the AXI field had no free track, and the detailed
+# route stalled at 3,279 violations (route_top_30). A non-default spacing rule on the three
+# nets sent axi_wready's wire round through a channel on M5 in global routing (-48.5 ps,
+# route_top_31).
 set wide_lane_pins {axi_arready axi_awready axi_wready}
 source flow/tracks.tcl
 set block [ord::get_db_block]

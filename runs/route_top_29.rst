@@ -49,7 +49,7 @@ Changes
 * ``route_top_32`` (commit ``b519045``): the lanes of ``axi_arready``,
   ``axi_awready`` and ``axi_wready`` close two tracks on each side; every other
   pin keeps one. With their neighbours' lanes (their pins stand three or four
-  tracks away) no other wire can run within three tracks of these three wires
+  tracks away) no other wire can run nearer than three tracks to these three wires
   over the row. The three inputs were chosen from the paths: each passes
   through logic after its wire, while every other AXI port meets or leaves a
   register at once, and they had the least slack in ``route_top_28``. Six more
