@@ -2,19 +2,19 @@ name,figure,value
 nordend_rfc,bench_coding_error_per_block,5404
 nordend_rfc,bench_encoded_blocks_per_kcycle,4000
 nordend_rfc,bench_fetch_words_per_kcycle,8000
-nordend_rfc,cell_area_um2,22267.7
+nordend_rfc,cell_area_um2,22221.4
 nordend_rfc,core_area_um2,58762.3
 nordend_rfc,die_area_um2,212418
 nordend_rfc,excepted_endpoints,912
 nordend_rfc,exceptions,16
-nordend_rfc,hold_slack_ns,0.007463
+nordend_rfc,hold_slack_ns,0.00739
 nordend_rfc,max_delays_ns,9.6734
 nordend_rfc,period_ns,0.6734
-nordend_rfc,power_mw,380.062
-nordend_rfc,setup_slack_ns,0.002591
+nordend_rfc,power_mw,380.007
+nordend_rfc,setup_slack_ns,0.007292
 nordend_rfc,synth_cells,93208
 nordend_rfc,timed_endpoints,138982
-nordend_rfc,wire_length_um,2.16856e+06
+nordend_rfc,wire_length_um,2.16729e+06
 rfc_bank,bench_coding_error_per_block,5404
 rfc_bank,bench_encoded_blocks_per_kcycle,4000
 rfc_bank,bench_fetch_words_per_kcycle,8000
