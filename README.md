@@ -8,56 +8,54 @@ blocks from four writeback ports on their way to memory through one 256-bit AXI4
 manager. It is built in ASAP7 at 1.485 GHz as eight copies of the hardened bank
 partition `rfc_bank` around the top `nordend_rfc`.
 
-![The top as routed in run route_top_28: partitions with their SRAMs, the monitor keep-out with its halo, the band's cell density and the pins of each side](runs/nordend_rfc_route_28.png)
+![The top as routed in run route_top_32: partitions with their SRAMs, the monitor keep-out with its halo, the band's cell density and the pins of each side](runs/nordend_rfc_route_32.png)
 
 ## Targets and results
 
-The partition is signed off: the sign-off command passes in full on it
-(bank_full_3, and bank_release_1 with the release bars). The top is not signed
-off. Its full run on the closed layout (top_full_4) passes 27 checks, timing,
-routing, LVS, the drop, power, clocks and the constraint checks among them, and
-fails two: 24 DRC markers of V4 spacing at the partitions' pin edges, where the
-rewritten abstract hides each pin's own cuts from the top's router, and
-`levels`, because the partition's own run judged the RTL before the last AXI
-slice change. Both stand in `signoff/pending` with their cause and fix.
+Both levels are signed off: the sign-off command passes in full on the
+partition (bank_full_4) and on the top (top_full_5), each run with `--record`,
+and the partition passes with the release bars too (bank_release_2).
+`signoff/pending` is empty. Release 1.0 is not cut yet (see Status).
 
 Each figure names its run and commit, and `runs/` holds the records. The
-partition's layout is that of route_3 (commit acd979a) throughout; bank_full_3
-judged it with the GDS written without time stamps (commit cdfc36e).
+partition's layout is that of route_3 (commit acd979a) throughout, with its GDS
+written without time stamps since commit cdfc36e; the top's is route_top_32
+(commit b519045), which a clean clone of commit 3e231c3 rebuilt byte for byte.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command, both modes, SS, TT and FF | bank_full_3, cdfc36e |
-| | `nordend_rfc`: +2.6 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.3 ps at TT and +94.5 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +2.6 ps | top_full_4, f207e01 |
-| Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.5 ps at FF in the sign-off command, both modes | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +3.3 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_4, faca362 |
-| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, f207e01; gatesim_final_2, faca362 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, f207e01; gatesim_final_2, faca362 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, f207e01; gatesim_final_2, faca362 |
-| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 10.1 % routed | route_3, acd979a; route_top_28, f207e01 |
+| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command, both modes, SS, TT and FF | bank_full_4, 424b351 |
+| | `nordend_rfc`: +7.3 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.2 ps at TT and +94.3 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +7.3 ps | top_full_5, 3e231c3 |
+| Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.4 ps at FF in the sign-off command, both modes | bank_full_4, 424b351; top_full_5, 3e231c3 |
+| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +8.4 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_5, 3e231c3 |
+| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
+| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 9.9 % of the routed top's cells | route_3, acd979a; route_top_32, b519045 |
 | Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
-| Channels at most 12 um | 11.664 um | route_top_28, f207e01 |
-| Band wire demand at most 70 % at every cut | 50 to 68 % | route_top_28, f207e01 |
-| Layers: partition M1-M6, top M1-M7, M8-M9 supply | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_28, f207e01 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | route_3, acd979a; route_top_28 and top_full_4, f207e01 |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.67 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.1 mW, 104.1 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| DRC and LVS | partition: no marker beyond the stock blocks' on the windows drawn, LVS clean; top: LVS clean; 24 DRC markers beyond the stock blocks' on the 430 windows drawn, all V4 spacing at the partitions' pin edges | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_3, cdfc36e; top_full_4, f207e01 |
-| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: FAIL, 27 checks pass; failed: drc, levels | bank_full_3, cdfc36e; top_full_4, f207e01 |
+| Channels at most 12 um | 11.664 um | route_top_32, b519045 |
+| Band wire demand at most 70 % at every cut | 50 to 69 % | route_top_32, b519045 |
+| Layers: partition M1-M6, top M1-M7, M8-M9 supply | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_32, b519045 |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | route_3, acd979a; route_top_32, b519045; top_full_5, 3e231c3 |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.66 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_4, 424b351; top_full_5, 3e231c3 |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.0 mW, 104.0 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_4, 424b351; top_full_5, 3e231c3 |
+| DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_4, 424b351; top_full_5, 3e231c3 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_4, 424b351; top_full_5, 3e231c3 |
+| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks | bank_full_4, 424b351; bank_release_2, e9371fd; top_full_5, 3e231c3 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
-so they are estimates. Setup at the top meets by 2.6 ps at SS (`axi_arready`),
-short of the 5 ps that we aim to keep in hand; the partition's hold margin is
-1.4 ps against the 3 ps aimed for.
+so they are estimates. Setup at the top meets by 7.3 ps at SS, above the 5 ps
+that we aim to keep in hand; the partition's hold margin is 1.4 ps against the
+3 ps aimed for.
 
 What was run at these commits: the full sign-off command at both levels
-(bank_full_3 and top_full_4, each with `--record`, and bank_release_1 with the release bars on the partition), flat timing, the scan shift,
-the four-state reset check, the stage and floorplan checks and the bench on the
-final netlists (flat_4 and gatesim_final_2), the hand-off views (handoff_1), and CI on a clean
-clone. Not run: `make signoff` from a clean clone in one piece (its parts ran
-as listed, on the layouts that a clean clone rebuilds byte for byte), and the
-sign-off command's release bars (`--release`), so no release is cut yet.
+(bank_full_4 and top_full_5, each with `--record`, and bank_release_2 with the
+release bars on the partition), flat timing, the scan shift, the four-state
+reset check, equivalence, the stage and floorplan checks and the bench on the
+final netlists (flat_5 and gatesim_final_3), the hand-off views (handoff_2),
+and CI on a clean clone of commit 3e231c3. Not run: `make signoff` from a
+clean clone in one piece (its parts ran as listed, on the layouts that a clean
+clone rebuilds byte for byte).
 
 ## RTL freeze
 
@@ -78,28 +76,29 @@ and on both levels' netlists; mutants and coverage above the bars), constraints
 for both modes with every crossing listed, synthesis, floorplans with the
 bump-fed grid, placement, clock trees, routing, the top's timing ECO, GDS, the
 partition's rewritten abstract, the flow's final timing on the sign-off
-extraction and timer, flat timing, the scan shift, the four-state reset check,
-equivalence of both routed netlists, the hand-off views and pin order tables,
-the bench on the final netlists, and CI on a clean clone (53.9 min, which
-rebuilt both levels byte for byte: DEF, GDS, SPEF, netlists and views).
+extraction and timer, sign-off of both levels (SIGNOFF PASS, nothing pending),
+flat timing, the scan shift, the four-state reset check, equivalence of both
+routed netlists, the hand-off views and pin order tables, the bench on the
+final netlists, and CI on a clean clone (51 min, which rebuilt both levels
+byte for byte).
 
 Open:
 
-- The top's two misses above. The abstract's fix (each pin's own cuts as
-  obstructions) needs the top routed again, and the partition's run must be
-  made again on the current RTL, before the top's next full run.
-- Release 1.0 is not cut. The sign-off command's release bars pass on the
-  partition (bank_release_1) and have not been run on the top, and
-  `make signoff` has not run from a clean clone in one piece. Its parts ran as
-  listed above, on layouts that a clean clone rebuilds byte for byte.
-- Margins below the aims: setup at the top +2.6 ps at SS against 5 ps, on the
-  AXI ready inputs, whose 205 um of M7 over the partitions leave about 60 ps
-  for the logic after the wire; hold in the partition +1.4 ps against 3 ps.
+- Release 1.0 is not cut. The release bars pass on the partition
+  (bank_release_2); the top's run with them is top_release_1 (see
+  `runs/runs.rst`), and `make signoff` has not run from a clean clone in one
+  piece. Its parts ran as listed above, on layouts that a clean clone rebuilds
+  byte for byte.
+- Margin below the aim: hold in the partition +1.4 ps against 3 ps. Setup at
+  the top (+7.3 ps) rests on the wire lanes, which keep other wires at least
+  three tracks from the three AXI ready inputs over the partitions; the other
+  AXI wires keep one free track on each side, and their slack still moves with
+  the router's choice of the tracks beyond.
 - The top's router may use free room within the outer micron of a partition,
-  which the rewritten abstract leaves open as in the real layout (1,395 top nets
-  reach more than 84 nm inside an outline). The merged GDS passes DRC and LVS
-  in the sign-off command, but the partition's timing views do not see those
-  wires beside its own.
+  which the rewritten abstract leaves open as in the real layout (1,395 top
+  nets reached more than 84 nm inside an outline in route_top_28). The merged
+  GDS passes DRC and LVS in the sign-off command, but the partition's timing
+  views do not see those wires beside its own.
 - The hand-off abstract of the top closes M1 to M5 over its whole outline,
   the monitor keep-out included, so the chip must open that square itself (see
   the integration notes).
