@@ -184,9 +184,9 @@ Static drop is shared out as 1.0 % of the supply inside each partition and
 2.0 % in the top, 3 % per rail in all, as the specification's section Power and
 cells gives it.
 
-.. figures from runs top_full_4 and bank_full_3
+.. figures from runs top_full_5 and bank_full_4
 
-The top's drop from its bumps is 1.67 % on VDD and 1.46 % on VSS, and the
+The top's drop from its bumps is 1.66 % on VDD and 1.46 % on VSS, and the
 partition's own is 0.61 % on VDD and 0.63 % on VSS.
 
 Power
@@ -194,15 +194,15 @@ Power
 
 Power on the bench's workload at TT:
 
-.. figures from runs top_full_4 and bank_full_3
+.. figures from runs top_full_5 and bank_full_4
 
 ===============================  ==========
 Part                             Power (mW)
 ===============================  ==========
-top's own cells                  104.1
+top's own cells                  104.0
 eight partitions                 276.0
 of which the 32 SRAM macros      228.0
-macro in all                     380.1
+macro in all                     380.0
 ===============================  ==========
 
 The SRAM figures, and every total that includes them, rest on the macro's
@@ -279,7 +279,7 @@ Each of the five chains runs from its ``scan_in`` pin through ``u_bank0`` to
 pin. The kit's scan flop has only an inverted output, so every stage inverts, and
 a chain with an odd number of flops returns the inverse of what was shifted in.
 
-.. figures from run route_top_28
+.. figures from run route_top_32
 
 =====  ============  =========  ===========  ========  =============
 Chain  Clock         Each copy  Top segment  In all    Output
