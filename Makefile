@@ -91,6 +91,15 @@ signoff: flow
 	signoff run signoff/nordend_rfc.toml -j 8 --record
 	$(MAKE) -k stage-check routed-floorplan-check flat-timing reset-x-check scan-check equivalence gatesim-final
 
+# RELEASE BARS
+# The sign-off command with the release bars at each level, each into a folder of its own, on
+# the layouts that make signoff judged: a release run compares its figures with the record that
+# make signoff's runs wrote, and fails on any open item.
+.PHONY: release-bars
+release-bars:
+	signoff run signoff/rfc_bank.toml -j 8 --release --out $(BUILD_DIR)/signoff/release-rfc_bank
+	signoff run signoff/nordend_rfc.toml -j 8 --release --out $(BUILD_DIR)/signoff/release-nordend_rfc
+
 routed-floorplan-check: $(TOP_DIR)/final.def $(BANK_ABSTRACT)
 	$(PYTHON) scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/final.def \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -131,6 +131,7 @@ Verilator, and closes on a count of passed and failed runs. Other targets:
 | `make pin-order` | the pin order tables in `doc/` from the routed layouts |
 | `make pictures` | the layout pictures |
 | `make signoff` | the flow, then the sign-off command in full at each level and the project's own checks, outside CI |
+| `make release-bars` | the sign-off command with the release bars at each level, after `make signoff`, outside CI |
 
 Tools needed: the sign-off command `signoff` (only its SIGNOFF PASS counts as
 signed off), OpenROAD, Verilator, KLayout, Python 3 with pytest, and the
