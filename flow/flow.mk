@@ -109,8 +109,9 @@ $(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
 # The layout tool's abstract keeps the partition's shapes within a micron of its edge, but merges
 # them there: a pin's own wire and its neighbours' became one obstruction of no net, and the
 # top's router counted spacing faults wherever its wires met the pins (100 in route_top_21). The
-# outer micron is written again from the routed DEF, with each pin's own metal in its port and
-# the other nets' metal exact. The width is the one that the tool's abstract keeps.
+# outer micron is written again from the routed DEF, with each pin's own metal in its port, its
+# own cuts and the other nets' metal exact among the obstructions. The width is the one that the
+# tool's abstract keeps.
 ABSTRACT_EDGE := 1.0
 $(BANK_DIR)/abstract/rfc_bank.lef: $(BANK_FINAL)/rfc_bank.lef $(BANK_DIR)/final.def scripts/partition_abstract.py
 	@mkdir -p $(@D)
