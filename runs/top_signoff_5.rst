@@ -1,8 +1,8 @@
 Both levels signed off
 ======================
 
-Runs ``bank_full_4``, ``bank_release_2`` and ``top_full_5``: the sign-off
-command in full on both levels, on the layouts of ``route_3`` and
+Runs ``bank_full_4``, ``bank_release_2``, ``top_full_5`` and
+``top_release_1``: the sign-off command in full on both levels, on the layouts of ``route_3`` and
 ``route_top_32``.
 
 ``bank_full_4`` ran with ``--record`` at ``-j 6`` into the partition's usual
@@ -82,5 +82,16 @@ the top's run, and its build equalled the working build byte for byte: both
 levels' final DEF and GDS, the partition's views and rewritten abstract, the
 top's final netlist and extraction, and both synthesised netlists.
 
-Not checked by these runs: ``make signoff`` from a clean clone in one piece.
-The top's run with the release bars is ``top_release_1``.
+``top_release_1`` then ran the top with the release bars (``--release``) at
+``-j 14`` into its own folder (commit ``c4ef878``, with the record of
+``top_full_5``; the commits after it until the run ended change documents, a
+comment of the flow and a new make target only). It took 1 h 58 min::
+
+  SIGNOFF PASS nordend_rfc: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults
+
+``record`` passed among the 30: every figure equals the record. The release
+bars therefore pass at both levels on these layouts.
+
+Not checked by these runs: ``make signoff`` from a clean clone in one piece, so
+release 1.0 is not cut.

@@ -14,7 +14,7 @@ partition `rfc_bank` around the top `nordend_rfc`.
 
 Both levels are signed off: the sign-off command passes in full on the
 partition (bank_full_4) and on the top (top_full_5), each run with `--record`,
-and the partition passes with the release bars too (bank_release_2).
+and both pass with the release bars too (bank_release_2 and top_release_1).
 `signoff/pending` is empty. Release 1.0 is not cut yet (see Status).
 
 Each figure names its run and commit, and `runs/` holds the records. The
@@ -41,7 +41,7 @@ written without time stamps since commit cdfc36e; the top's is route_top_32
 | Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.0 mW, 104.0 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_4, 424b351; top_full_5, 3e231c3 |
 | DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_4, 424b351; top_full_5, 3e231c3 |
 | Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks | bank_full_4, 424b351; bank_release_2, e9371fd; top_full_5, 3e231c3 |
+| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks (30 with the release bars) | bank_full_4, 424b351; bank_release_2, e9371fd; top_full_5, 3e231c3; top_release_1, c4ef878 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates. Setup at the top meets by 7.3 ps at SS, above the 5 ps
@@ -49,8 +49,8 @@ that we aim to keep in hand; the partition's hold margin is 1.4 ps against the
 3 ps aimed for.
 
 What was run at these commits: the full sign-off command at both levels
-(bank_full_4 and top_full_5, each with `--record`, and bank_release_2 with the
-release bars on the partition), flat timing, the scan shift, the four-state
+(bank_full_4 and top_full_5, each with `--record`, and bank_release_2 and
+top_release_1 with the release bars), flat timing, the scan shift, the four-state
 reset check, equivalence, the stage and floorplan checks and the bench on the
 final netlists (flat_5 and gatesim_final_3), the hand-off views (handoff_2),
 and CI on a clean clone of commit 3e231c3. Not run: `make signoff` from a
@@ -84,11 +84,10 @@ byte for byte).
 
 Open:
 
-- Release 1.0 is not cut. The release bars pass on the partition
-  (bank_release_2); the top's run with them is top_release_1 (see
-  `runs/runs.rst`), and `make signoff` has not run from a clean clone in one
-  piece. Its parts ran as listed above, on layouts that a clean clone rebuilds
-  byte for byte.
+- Release 1.0 is not cut. The release bars pass at both levels
+  (bank_release_2, commit e9371fd; top_release_1, commit c4ef878), but
+  `make signoff` has not run from a clean clone in one piece. Its parts ran as
+  listed above, on layouts that a clean clone rebuilds byte for byte.
 - Margin below the aim: hold in the partition +1.4 ps against 3 ps. Setup at
   the top (+7.3 ps) rests on the wire lanes, which keep other wires at least
   three tracks from the three AXI ready inputs over the partitions; the other
