@@ -103,8 +103,9 @@ wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 ``gatesim_final_3``) and *Both levels signed off* (``bank_full_4``,
 ``bank_release_2``, ``top_full_5`` and ``top_release_1``). ``handoff_1`` and
 ``handoff_2`` are described in the integration notes, section Hand-off. A
-``+0.0`` setup figure is the flow's own report, which prints met slack as zero. The overflow of ``route_top_1`` is
-that of the incremental route after repair; its first global route had none. A
+``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
+The overflow of ``route_top_1`` is that of the incremental route after repair;
+its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes
 that the record describes. The sign-off runs
 ``top_ir_3`` (3.38 % on VDD and 2.45 % on VSS at the bumps, on route_top_10's
