@@ -27,7 +27,7 @@ that launches into one of the macro's inputs or captures one of its outputs
 should therefore see its clock edge when the port registers do, which is the
 insertion delay below after the edge at the macro's pin.
 
-.. figures from runs flat_5 and handoff_2 on the layout of route_top_32
+.. figures from runs flat_6 and handoff_3 on the layout of route_top_32
 
 ============  =======  =======  =======
 Clock pin     SS (ps)  TT (ps)  FF (ps)
@@ -184,7 +184,7 @@ Static drop is shared out as 1.0 % of the supply inside each partition and
 2.0 % in the top, 3 % per rail in all, as the specification's section Power and
 cells gives it.
 
-.. figures from runs top_full_5 and bank_full_4
+.. figures from runs top_full_6 and bank_full_5
 
 The top's drop from its bumps is 1.66 % on VDD and 1.46 % on VSS, and the
 partition's own is 0.61 % on VDD and 0.63 % on VSS.
@@ -194,7 +194,7 @@ Power
 
 Power on the bench's workload at TT:
 
-.. figures from runs top_full_5 and bank_full_4
+.. figures from runs top_full_6 and bank_full_5
 
 ===============================  ==========
 Part                             Power (mW)
@@ -333,7 +333,9 @@ every file.
 * The SRAM macros are empty cells in the GDS, because the kit gives an abstract
   only.
 * The kit has one set of extraction rules, so the three SPEF files carry the same
-  wires and the corners differ in their cells.
+  wires and the corners differ in their cells. The top's three files are one
+  extraction. The partition's are extracted in each corner's own session and
+  differ in a few hundred coupling capacitances out of two million lines.
 * The timing models are written from the functional constraints without their
   driving cells. Their arcs run from the ``clk`` and ``ring_clk`` pins, so a chip
   that times the macro through them needs no separate insertion delay. The top's
@@ -346,13 +348,15 @@ every file.
 * Every pin's layer, edge and position is listed in the pin order tables, which
   ``make pin-order`` generates from the routed layouts.
 
-The hand-off was built by run ``handoff_2`` at commit ``3e231c3`` (with records
-and documents changed in the working tree) from the layouts of ``route_3`` and
-``route_top_32``. Each abstract read without a warning in a session of its own,
-the top's with its supply pins on M9 alone, and each set of constraints read
-without a warning in a session of the fast corner alone. The GDS, netlists and
-partition views are the flow's own files, which the sign-off runs
-``bank_full_4`` and ``top_full_5`` judged.
+The hand-off of release 1.0 was built by run ``handoff_3`` at commit
+``5881dd6``, on the clean clone of the release with nothing changed in its
+working tree, from the layouts of ``route_3`` and ``route_top_32``. Every file
+equals that of the earlier run ``handoff_2`` byte for byte, and the release
+record *Release 1.0* lists the manifest. Each abstract read without a warning
+in a session of its own, the top's with its supply pins on M9 alone, and each
+set of constraints read without a warning in a session of the fast corner
+alone. The GDS, netlists and partition views are the flow's own files, which
+the sign-off runs ``bank_full_5`` and ``top_full_6`` judged.
 
 Partition budgets
 -----------------
@@ -395,7 +399,7 @@ fixed in the layout and never by loosening the budget. Flat timing runs both
 levels' routed netlists and parasitics together and reports the worst path
 through the pins of each copy, other than its clocks, in mode ``func``:
 
-.. figures from run flat_5
+.. figures from run flat_6
 
 =========  ====================  ===================  ===================  ==================
 Copy       Setup into, SS (ps)   Setup out, SS (ps)   Hold into, FF (ps)   Hold out, FF (ps)

@@ -75,6 +75,13 @@ gatesim_final_3      3e231c3   both         bench, netlist   --        --       
 handoff_2            3e231c3+  both         hand-off views   --        --        --         --        --      --
 top_full_5           3e231c3   nordend_rfc  full sign-off    +7.3      0         +7.4       --        0       22,221
 top_release_1        c4ef878   nordend_rfc  release bars     +7.3      0         +7.4       --        0       22,221
+bank_full_5          5881dd6   rfc_bank     full sign-off    +7.3      0         +1.4       --        0       6,469
+top_full_6           5881dd6   nordend_rfc  full sign-off    +7.3      0         +7.4       --        0       22,221
+flat_6               5881dd6   both, flat   func SS/FF       +8.4      0         +4.3       --        --      --
+gatesim_final_4      5881dd6   both         bench, netlist   --        --        --         --        --      --
+handoff_3            5881dd6   both         hand-off views   --        --        --         --        --      --
+bank_release_3       5881dd6   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
+top_release_2        5881dd6   nordend_rfc  release bars     +7.3      0         +7.4       --        0       22,221
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -100,9 +107,10 @@ fail* and *Full sign-off runs on the closed layouts* (``bank_full_3``,
 ``bank_release_1`` and ``top_full_4``), *The partition pins' own cuts, and
 wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 *Flat timing and the own checks on the layouts of route_top_32* (``flat_5`` and
-``gatesim_final_3``) and *Both levels signed off* (``bank_full_4``,
-``bank_release_2``, ``top_full_5`` and ``top_release_1``). ``handoff_1`` and
-``handoff_2`` are described in the integration notes, section Hand-off. A
+``gatesim_final_3``), *Both levels signed off* (``bank_full_4``,
+``bank_release_2``, ``top_full_5`` and ``top_release_1``), and *Release 1.0*
+(``bank_full_5`` to ``top_release_2``, on a clean clone). ``handoff_1`` to
+``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;
 its first global route had none. A

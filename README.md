@@ -12,50 +12,52 @@ partition `rfc_bank` around the top `nordend_rfc`.
 
 ## Targets and results
 
-Both levels are signed off: the sign-off command passes in full on the
-partition (bank_full_4) and on the top (top_full_5), each run with `--record`,
-and both pass with the release bars too (bank_release_2 and top_release_1).
-`signoff/pending` is empty. Release 1.0 is not cut yet (see Status).
+Both levels are signed off, and release 1.0 is commit 5881dd6. On a clean
+clone of that commit, `make signoff` ran in one piece (2 h 57 min): the flow
+rebuilt both layouts, the sign-off command passed in full with `--record` on
+the partition (bank_full_5) and on the top (top_full_6), and every own check
+passed. `make release-bars` then passed at both levels in the same clone
+(bank_release_3 and top_release_2). `signoff/pending` is empty. The release
+record is *Release 1.0* in `runs/`.
 
 Each figure names its run and commit, and `runs/` holds the records. The
 partition's layout is that of route_3 (commit acd979a) throughout, with its GDS
 written without time stamps since commit cdfc36e; the top's is route_top_32
-(commit b519045), which a clean clone of commit 3e231c3 rebuilt byte for byte.
+(commit b519045). The clean clone of the release rebuilt both byte for byte.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command, both modes, SS, TT and FF | bank_full_4, 424b351 |
-| | `nordend_rfc`: +7.3 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.2 ps at TT and +94.3 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +7.3 ps | top_full_5, 3e231c3 |
-| Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.4 ps at FF in the sign-off command, both modes | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +8.4 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_5, 3e231c3 |
-| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, 3e231c3; gatesim_final_3, 3e231c3 |
+| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command, both modes, SS, TT and FF | bank_full_5, 5881dd6 |
+| | `nordend_rfc`: +7.3 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.2 ps at TT and +94.3 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +7.3 ps | top_full_6, 5881dd6 |
+| Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.4 ps at FF in the sign-off command, both modes | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
+| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +8.4 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_6, 5881dd6 |
+| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
+| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
 | SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 9.9 % of the routed top's cells | route_3, acd979a; route_top_32, b519045 |
 | Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
 | Channels at most 12 um | 11.664 um | route_top_32, b519045 |
 | Band wire demand at most 70 % at every cut | 50 to 69 % | route_top_32, b519045 |
 | Layers: partition M1-M6, top M1-M7, M8-M9 supply | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_32, b519045 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | route_3, acd979a; route_top_32, b519045; top_full_5, 3e231c3 |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.66 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.0 mW, 104.0 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_4, 424b351; top_full_5, 3e231c3 |
-| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks (30 with the release bars) | bank_full_4, 424b351; bank_release_2, e9371fd; top_full_5, 3e231c3; top_release_1, c4ef878 |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | route_3, acd979a; route_top_32, b519045; top_full_6, 5881dd6 |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.66 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
+| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.0 mW, 104.0 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
+| DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
+| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks (30 with the release bars) | bank_full_5, 5881dd6; bank_release_3, 5881dd6; top_full_6, 5881dd6; top_release_2, 5881dd6 |
 
 Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
 so they are estimates. Setup at the top meets by 7.3 ps at SS, above the 5 ps
 that we aim to keep in hand; the partition's hold margin is 1.4 ps against the
 3 ps aimed for.
 
-What was run at these commits: the full sign-off command at both levels
-(bank_full_4 and top_full_5, each with `--record`, and bank_release_2 and
-top_release_1 with the release bars), flat timing, the scan shift, the four-state
-reset check, equivalence, the stage and floorplan checks and the bench on the
-final netlists (flat_5 and gatesim_final_3), the hand-off views (handoff_2),
-and CI on a clean clone of commit 3e231c3. Not run: `make signoff` from a
-clean clone in one piece (its parts ran as listed, on the layouts that a clean
-clone rebuilds byte for byte).
+What was run at commit 5881dd6, on a clean clone: `make signoff` in one
+piece, that is the flow, the full sign-off command at both levels with
+`--record` (bank_full_5 and top_full_6), and the own checks (flat_6, the
+stage and routed floorplan checks, the four-state reset check, the scan shift,
+equivalence and gatesim_final_4); then `make release-bars` (bank_release_3 and
+top_release_2), the hand-off views (handoff_3) and the pin order tables. CI
+passed on the same commit.
 
 ## RTL freeze
 
@@ -70,7 +72,7 @@ top 367.632 x 577.800 um, each with its core equal to its die.
 
 ## Status
 
-Closed at this commit: the specification and review table, the reference
+Closed at release 1.0 (commit 5881dd6): the specification and review table, the reference
 model, the RTL at full size, the self-checking bench (11 runs, passing on RTL
 and on both levels' netlists; mutants and coverage above the bars), constraints
 for both modes with every crossing listed, synthesis, floorplans with the
@@ -79,15 +81,11 @@ partition's rewritten abstract, the flow's final timing on the sign-off
 extraction and timer, sign-off of both levels (SIGNOFF PASS, nothing pending),
 flat timing, the scan shift, the four-state reset check, equivalence of both
 routed netlists, the hand-off views and pin order tables, the bench on the
-final netlists, and CI on a clean clone (51 min, which rebuilt both levels
-byte for byte).
+final netlists, CI, and the release itself: `make signoff` and the release
+bars on a clean clone, which rebuilt both levels byte for byte.
 
 Open:
 
-- Release 1.0 is not cut. The release bars pass at both levels
-  (bank_release_2, commit e9371fd; top_release_1, commit c4ef878), but
-  `make signoff` has not run from a clean clone in one piece. Its parts ran as
-  listed above, on layouts that a clean clone rebuilds byte for byte.
 - Margin below the aim: hold in the partition +1.4 ps against 3 ps. Setup at
   the top (+7.3 ps) rests on the wire lanes, which keep other wires at least
   three tracks from the three AXI ready inputs over the partitions; the other
