@@ -82,6 +82,10 @@ gatesim_final_4      5881dd6   both         bench, netlist   --        --       
 handoff_3            5881dd6   both         hand-off views   --        --        --         --        --      --
 bank_release_3       5881dd6   rfc_bank     release bars     +7.3      0         +1.4       --        0       6,469
 top_release_2        5881dd6   nordend_rfc  release bars     +7.3      0         +7.4       --        0       22,221
+mutants_1            5881dd6+  both         mutants, bench   --        --        --         --        --      --
+top_bench_1          5881dd6+  nordend_rfc  bench, coverage  --        --        --         --        --      --
+top_mutants_1        5881dd6+  nordend_rfc  mutants          --        --        --         --        --      --
+bank_mutants_1       5881dd6+  rfc_bank     mutants, bench   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -108,8 +112,10 @@ fail* and *Full sign-off runs on the closed layouts* (``bank_full_3``,
 wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 *Flat timing and the own checks on the layouts of route_top_32* (``flat_5`` and
 ``gatesim_final_3``), *Both levels signed off* (``bank_full_4``,
-``bank_release_2``, ``top_full_5`` and ``top_release_1``), and *Release 1.0*
-(``bank_full_5`` to ``top_release_2``, on a clean clone). ``handoff_1`` to
+``bank_release_2``, ``top_full_5`` and ``top_release_1``), *Release 1.0*
+(``bank_full_5`` to ``top_release_2``, on a clean clone) and *Surviving mutants
+and the bench* (``mutants_1``, ``top_bench_1``, ``top_mutants_1`` and
+``bank_mutants_1``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;

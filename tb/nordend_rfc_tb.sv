@@ -225,6 +225,7 @@ module nordend_rfc_tb;
 
   typedef struct packed {
     logic [15:0]  id;                    // nonzero while the drain control in force is not known
+    logic [63:0]  taken;                 // handshake cycle
     logic         frame;
     logic [2:0]   bank;
     logic [63:0]  code;
@@ -335,6 +336,8 @@ module nordend_rfc_tb;
   int  word_lone [logic [39:0]];         // writes of a word with one half
   int  halves_model [8];                 // lone halves the pairing rule predicts, per bank
   longint wb_port_handshakes [4] = '{0, 0, 0, 0};
+  longint wait_limit = 0;                // cycles from handshake to write, 0 when not checked
+  longint wait_most = 0;
 
   // Counter history
   int unsigned count_now [COUNTERS];
@@ -512,6 +515,7 @@ module nordend_rfc_tb;
     row = extend_row(int'(data[175:170]));
     address = {drain_base[drain_frame], 9'd0} + 40'(row) * pitch_bytes() + 40'(8 * column);
     entry.id = '0;
+    entry.taken = 64'(cycle);
     entry.frame = drain_frame;
     entry.bank = 3'((column >> 1) & 7);
     entry.code = tb_encode(data[159:0], rfc_pkg::CANDIDATES);
@@ -564,6 +568,7 @@ module nordend_rfc_tb;
     bit lane_valid [4];
     bit found;
     int bank;
+    logic [63:0] taken;
     frame_blocks[0] = 0;
     frame_blocks[1] = 0;
     if (address[4:0] != 5'd0) fail($sformatf("AWADDR %h not aligned to 32 bytes", address));
@@ -584,6 +589,7 @@ module nordend_rfc_tb;
           if (wb_pending[slot][index].code == code) begin
             frame_blocks[wb_pending[slot][index].frame]++;
             bank = wb_pending[slot][index].bank;
+            taken = wb_pending[slot][index].taken;
             if (wb_pending[slot][index].id != '0) resolve_undecided(wb_pending[slot][index], slot);
             wb_pending[slot].delete(index);
             if (wb_pending[slot].size() == 0) wb_pending.delete(slot);
@@ -598,6 +604,10 @@ module nordend_rfc_tb;
                        wb_pending.exists(slot) ? wb_pending[slot].size() : 0));
       end else begin
         if (verbose) $display("cycle %0d: block %h written to %h", cycle, code, slot);
+        if (cycle - longint'(taken) > wait_most) wait_most = cycle - longint'(taken);
+        if (wait_limit > 0 && cycle - longint'(taken) > wait_limit) begin
+          fail($sformatf("block %h written to %h %0d cycles after its handshake", code, slot, cycle - longint'(taken)));
+        end
         expected_image[slot] = code;
         count_now[C_W_BLOCKS + bank]++;
         w_blocks_total++;
@@ -2613,6 +2623,24 @@ module nordend_rfc_tb;
       shared_bank_round(bank, row6);
       row6++;
     end
+
+    // Every port sends lone halves to its own bank at four times the drain rate, which keeps the packers
+    // full of flushed halves with a choice at every launch. Odd banks walk their columns backwards to keep
+    // heads from pairing at the drain merge. A word that waits 600 cycles counts as passed over for ever.
+    step("lone halves on banks 0 to 3 with the packers full");
+    wait_most = 0;
+    wait_limit = 600;
+    for (int row = 40; row < 46; row++) begin
+      for (int index = 0; index < 60; index++) begin
+        for (int port = 0; port < 4; port++) begin
+          plan_block(port, row, 2 * (8 * ((port % 2) ? 59 - index : index) + port) + row % 2);
+          halves_model[port]++;
+        end
+      end
+    end
+    wait_drained(10000);
+    wait_limit = 0;
+    $display("lone halves: longest wait from handshake to write %0d cycles", wait_most);
 
     settle_all(2000);
     check_memory_image();

@@ -102,6 +102,15 @@ Open:
 - A few partition registers meet the top's ports directly (the ring outputs of
   `u_bank7` and the scan inputs of `u_bank0`); flat timing and the sign-off
   command leave them out of the port budgets' reference.
+- Mutants: each level's draw leaves six survivors (28 of 30 caught over all
+  modules and 16 of 20 in control logic, against bars of 26 and 14). Since
+  the release, the packer run catches one of them (mutant 15 of the top),
+  and the top's check reads 29 of 30 (top_mutants_1).
+  The other eleven show only after counts of 65,536 and more, only from a
+  start state other than the mutant check's, or never under legal stimulus.
+  The record *Surviving mutants and the bench* gives the reason for each.
+- The bench's 11 runs took 24 to 39 s in the sign-off command, against its
+  40 s limit, the longer figures with other runs sharing the machine.
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
