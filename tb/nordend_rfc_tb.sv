@@ -568,7 +568,7 @@ module nordend_rfc_tb;
     bit lane_valid [4];
     bit found;
     int bank;
-    logic [63:0] taken;
+    longint waited;
     frame_blocks[0] = 0;
     frame_blocks[1] = 0;
     if (address[4:0] != 5'd0) fail($sformatf("AWADDR %h not aligned to 32 bytes", address));
@@ -589,7 +589,7 @@ module nordend_rfc_tb;
           if (wb_pending[slot][index].code == code) begin
             frame_blocks[wb_pending[slot][index].frame]++;
             bank = wb_pending[slot][index].bank;
-            taken = wb_pending[slot][index].taken;
+            waited = cycle - longint'(wb_pending[slot][index].taken);
             if (wb_pending[slot][index].id != '0) resolve_undecided(wb_pending[slot][index], slot);
             wb_pending[slot].delete(index);
             if (wb_pending[slot].size() == 0) wb_pending.delete(slot);
@@ -604,9 +604,9 @@ module nordend_rfc_tb;
                        wb_pending.exists(slot) ? wb_pending[slot].size() : 0));
       end else begin
         if (verbose) $display("cycle %0d: block %h written to %h", cycle, code, slot);
-        if (cycle - longint'(taken) > wait_most) wait_most = cycle - longint'(taken);
-        if (wait_limit > 0 && cycle - longint'(taken) > wait_limit) begin
-          fail($sformatf("block %h written to %h %0d cycles after its handshake", code, slot, cycle - longint'(taken)));
+        if (waited > wait_most) wait_most = waited;
+        if (wait_limit > 0 && waited > wait_limit) begin
+          fail($sformatf("block %h written to %h %0d cycles after its handshake", code, slot, waited));
         end
         expected_image[slot] = code;
         count_now[C_W_BLOCKS + bank]++;
