@@ -72,17 +72,18 @@ top 367.632 x 577.800 um, each with its core equal to its die.
 
 ## Status
 
-Closed at release 1.0 (commit 5881dd6): the specification and review table, the reference
-model, the RTL at full size, the self-checking bench (11 runs, passing on RTL
-and on both levels' netlists; mutants and coverage above the bars), constraints
-for both modes with every crossing listed, synthesis, floorplans with the
-bump-fed grid, placement, clock trees, routing, the top's timing ECO, GDS, the
-partition's rewritten abstract, the flow's final timing on the sign-off
-extraction and timer, sign-off of both levels (SIGNOFF PASS, nothing pending),
-flat timing, the scan shift, the four-state reset check, equivalence of both
-routed netlists, the hand-off views and pin order tables, the bench on the
-final netlists, CI, and the release itself: `make signoff` and the release
-bars on a clean clone, which rebuilt both levels byte for byte.
+Closed at release 1.0 (commit 5881dd6): the specification and review table,
+the reference model, the RTL at full size, the self-checking bench (11 runs,
+passing on RTL and on both levels' netlists; mutants and coverage above the
+bars), constraints for both modes with every crossing listed, synthesis,
+floorplans with the bump-fed grid, placement, clock trees, routing, the top's
+timing ECO, GDS, the partition's rewritten abstract, the flow's final timing
+on the sign-off extraction and timer, sign-off of both levels (SIGNOFF PASS,
+nothing pending), flat timing, the scan shift, the four-state reset check,
+equivalence of both routed netlists, the hand-off views and pin order tables,
+the bench on the final netlists, CI, and the release itself: `make signoff`
+and the release bars on a clean clone, which rebuilt both levels byte for
+byte.
 
 Open:
 
