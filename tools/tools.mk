@@ -18,6 +18,10 @@ endef
 LAYOUT_CTS_ARGS ?= -max_skew 30
 # The partition's abstract keeps its own shapes within a micron of its edge (-edge_detail).
 LAYOUT_ABSTRACT_ARGS ?= -edge_detail 1.0
+# The partition's hold repair on routed wires keeps nothing in hand at ends that already meet its
+# margin (-hold_missed_only). Without it the repair also pads every end that meets hold narrowly,
+# which took 900 buffers and 0.6 % of the area for three ends short of the margin.
+LAYOUT_HOLD_ARGS ?= -hold_missed_only
 # The top's timing ECO trades area for slack further than the repairs' default (-area_per_period),
 # since its few changed cells cost no area that counts.
 LAYOUT_ECO_OPT_ARGS ?= -area_per_period 20
@@ -27,7 +31,7 @@ LAYOUT_ECO_OPT_ARGS ?= -area_per_period 20
 define layout
 mkdir -p $(2)/logs
 started=$$(date +%Y%m%d-%H%M%S); \
-PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(2) CORNER=SS CORNERS= CTS_ARGS="$(LAYOUT_CTS_ARGS)" ABSTRACT_ARGS="$(LAYOUT_ABSTRACT_ARGS)" ECO_OPT_ARGS="$(LAYOUT_ECO_OPT_ARGS)" BLOCK_LIBS= BLOCK_LEFS= $(4) \
+PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) BUILD_DIR=$(2) CORNER=SS CORNERS= CTS_ARGS="$(LAYOUT_CTS_ARGS)" ABSTRACT_ARGS="$(LAYOUT_ABSTRACT_ARGS)" HOLD_ARGS="$(LAYOUT_HOLD_ARGS)" ECO_OPT_ARGS="$(LAYOUT_ECO_OPT_ARGS)" BLOCK_LIBS= BLOCK_LEFS= $(4) \
   laypnr -exit $(1) > $(2)/$(3).log 2>&1; status=$$?; \
   cp $(2)/$(3).log $(2)/logs/$(3).$$started.log; \
   if [ $$status -ne 0 ]; then tail -20 $(2)/$(3).log; exit 1; fi
