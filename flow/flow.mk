@@ -88,7 +88,7 @@ $(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.fingerprint
 
 $(BANK_DIR)/route.fingerprint: $(BANK_DIR)/cts.odb constraints/rfc_bank.func.sdc flow/rfc_bank.route.tcl \
 		flow/final_outputs.tcl flow/libraries.tcl FORCE
-	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ABSTRACT_ARGS))
+	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ABSTRACT_ARGS) $(LAYOUT_HOLD_ARGS))
 $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_FINAL)/rfc_bank.lef &: $(BANK_DIR)/route.fingerprint
 	@mkdir -p $(BANK_FINAL)
 	$(call layout,flow/rfc_bank.route.tcl,$(BANK_DIR),route,CORNERS="$(REPAIR_CORNERS)")

@@ -37,6 +37,21 @@ write_db $build_dir/groute.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# HOLD REPAIR ON EXTRACTED WIRES
+# The repair on global routes left every end at +7.6 ps or more at FF, but once routed an SRAM
+# write data pin (50 ps hold) read +4.3 ps here and +1.4 ps in sign-off, whose extraction reads
+# those pins up to 2.8 ps worse than ours (1.4 ps at registers). Hold is repaired again on the
+# extracted wires, to 7 ps: 3 ps of slack, that gap, and 1 ps for the new nets, priced on estimates.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+set hold_args [expr {[info exists ::env(HOLD_ARGS)] ? $::env(HOLD_ARGS) : ""}]
+global_route -start_incremental
+repair_timing -hold -hold_margin 7 {*}$hold_args
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # FILL
