@@ -106,12 +106,13 @@ $(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
 	$(call layout,flow/rfc_bank.final_views.tcl,$(BANK_DIR),final_views_$*,CORNER=$*)
 
 # PARTITION ABSTRACT
-# The layout tool's abstract keeps the partition's shapes within a micron of its edge, but merges
-# them there: a pin's own wire and its neighbours' became one obstruction of no net, and the
-# top's router counted spacing faults wherever its wires met the pins (100 in route_top_21). The
-# outer micron is written again from the routed DEF, with each pin's own metal in its port, its
-# own cuts and the other nets' metal exact among the obstructions. The width is the one that the
-# tool's abstract keeps.
+# Every layer that the partition uses is closed over its whole outline, except each signal pin's
+# shape with the layer's spacing to a wide shape on both sides (18 nm on M3, 72 nm on M5), and the
+# supply pins' straps. Another net's metal in such an opening stays obstructed exactly as drawn.
+# The top then reaches a pin only straight down its own track from outside the edge, and lays no
+# wire or via beside the partition's own (run route_top_28 had 1,395 top nets more than 84 nm
+# inside an outline). Each pin runs one database unit in under the obstruction behind it, since a
+# pin that ends exactly at an obstruction reads as an end-of-line fault.
 ABSTRACT_EDGE := 1.0
 $(BANK_DIR)/abstract/rfc_bank.lef: $(BANK_FINAL)/rfc_bank.lef $(BANK_DIR)/final.def scripts/partition_abstract.py
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite a partition's abstract so that its edge band holds the routed layout's exact shapes."""
+"""Rewrite a partition's abstract closed over its whole outline but for its pins and the spacing beside them."""
 
 import argparse
 import re
@@ -120,8 +120,9 @@ def lef_rect(words, units, where):
 
 def read_technology(path, units):
     """Layer types, routing widths and fixed vias of a technology LEF."""
-    technology = {"types": {}, "widths": {}, "vias": {}, "order": []}
+    technology = {"types": {}, "widths": {}, "spacings": {}, "wide_spacings": {}, "vias": {}, "order": []}
     block, name, layer = None, None, None
+    table = False
     for number, words in enumerate(lef_lines(path), 1):
         where = f"{path}:{number}"
         if not words:
@@ -146,6 +147,15 @@ def read_technology(path, units):
                 technology["types"][name] = words[1]
             elif words[0] == "WIDTH" and len(words) == 3 and name not in technology["widths"]:
                 technology["widths"][name] = to_units(words[1], units, where)
+            elif words[0] == "SPACING" and len(words) == 3 and name not in technology["spacings"]:
+                technology["spacings"][name] = to_units(words[1], units, where)
+            elif words[0] == "SPACINGTABLE":
+                table = True
+            elif table and words[0] == "WIDTH":
+                values = [to_units(word, units, where) for word in words[2:] if word != ";"]
+                technology["wide_spacings"][name] = max([technology["wide_spacings"].get(name, 0)] + values)
+            if ";" in words:
+                table = False
         elif block == "VIA":
             if words[0] == "LAYER":
                 layer = words[1]
@@ -791,88 +801,144 @@ def by_layer(shapes, order):
     return sorted(grouped.items(), key=lambda item: rank.get(item[0], len(rank)))
 
 
+def complement(outline, holes):
+    """The outline less the holes, as slabs across x merged where they line up."""
+    edges = {outline[0], outline[2]}
+    for hole in holes:
+        edges.update(x for x in (hole[0], hole[2]) if outline[0] < x < outline[2])
+    edges = sorted(edges)
+    pieces = []
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((hole[1], hole[3]) for hole in holes if hole[0] <= left and right <= hole[2])
+        y = outline[1]
+        for low, high in spans:
+            if low > y:
+                pieces.append((left, y, right, min(low, outline[3])))
+            y = max(y, high)
+        if y < outline[3]:
+            pieces.append((left, y, right, outline[3]))
+    merged = {}
+    for piece in pieces:
+        key = (piece[1], piece[3])
+        last = merged.get(key)
+        if last and last[-1][2] == piece[0]:
+            last[-1] = (last[-1][0], piece[1], piece[2], piece[3])
+        else:
+            merged.setdefault(key, []).append(piece)
+    return [piece for run in merged.values() for piece in run]
+
+
+def pin_side(rect, outline):
+    """The edge that a pin's shape stands on, as the inward unit step in x and y."""
+    sides = []
+    if rect[3] == outline[3]:
+        sides.append((0, -1))
+    if rect[1] == outline[1]:
+        sides.append((0, 1))
+    if rect[0] == outline[0]:
+        sides.append((1, 0))
+    if rect[2] == outline[2]:
+        sides.append((-1, 0))
+    return sides[0] if len(sides) == 1 else None
+
+
 def rebuild(abstract, layout):
-    """Ports and obstructions of the new abstract: exact shapes in the band, the tool's inside it."""
+    """Ports and obstructions of the closed abstract: every layer in use is obstructed over the whole
+    outline except each pin's shape and its layer's spacing on both sides of it."""
     technology = layout.technology
-    inner = layout.inner
-    metal = {layer for layer, kind in technology["types"].items() if kind in ("ROUTING", "CUT")}
+    types = technology["types"]
+    outline = layout.die
+    order = technology["order"]
 
-    # BAND SHAPES
-    # Shapes are cut at the band's inner line, where the closed interior takes over. A pin net's
-    # wire cut exactly there ends against the interior in a line end that the layout does not have,
-    # and the router counts an end-of-line fault at such pins, so its cut goes one database unit
-    # further in, under the interior. Carried deeper, the ports drew the global router into the
-    # closed interior. The cut keeps the wire's full width, so that no sliver is left at a corner.
-    deep = (inner[0] + 1, inner[1] + 1, inner[2] - 1, inner[3] - 1)
-    band = defaultdict(set)
-    ends = defaultdict(set)
-    cuts = defaultdict(set)
-    for net, layer, rect in layout.shapes:
-        if layer not in metal:
+    # LAYERS IN USE
+    # A cut layer is closed where both of its metals are, so that the top drops no via inside.
+    routing = {layer for _, layer, _ in layout.shapes if types.get(layer) == "ROUTING"}
+    routing.update(layer for layer in abstract.obstructions if types.get(layer) == "ROUTING")
+    metals = [layer for layer in order if types.get(layer) == "ROUTING"]
+    closed = set(routing)
+    for position, layer in enumerate(order):
+        if types.get(layer) != "CUT":
             continue
-        if technology["types"][layer] == "CUT":
-            cuts[net].add((layer, rect))
-        for piece in subtract(rect, inner):
-            band[net].add((layer, piece))
-        pieces = subtract(rect, deep)
-        ends[net].add((layer, (min(piece[0] for piece in pieces), min(piece[1] for piece in pieces),
-                               max(piece[2] for piece in pieces), max(piece[3] for piece in pieces))))
+        below = [name for name in order[:position] if types.get(name) == "ROUTING"]
+        above = [name for name in order[position + 1:] if types.get(name) == "ROUTING"]
+        if below and above and below[-1] in routing and above[0] in routing:
+            closed.add(layer)
 
-    # SIGNAL PINS
-    supply_pins = {}
+    # PINS
+    # A pin's port runs one database unit in under the obstruction behind it: a pin that ends
+    # exactly at an obstruction reads as an end-of-line fault to the top's router. The opening
+    # beside it is the layer's spacing to a wide shape, which a closed obstruction is: on M5 the
+    # spacing table asks 72 nm beside any shape wider than 24 nm, and with its 24 nm spacing alone
+    # the top's router found no legal way onto an M5 pin and dropped vias into it from M6 (5,084
+    # faults at the partitions' edges).
+    openings = defaultdict(list)      # layer: (rect, net)
     ports = {}
-    pin_nets = {}
     for pin in abstract.pins:
         name = pin["name"]
         shapes = [shape for port in pin["ports"] for shape in port]
-        if pin["use"] in SUPPLY_USES:
-            supply_pins[name] = shapes
-            continue
         placed = layout.pins.get(name)
         if placed is None:
             raise AbstractError(f"pin {name} of the abstract is not a pin of the DEF")
+        if pin["use"] in SUPPLY_USES:
+            for layer, rect in shapes:
+                openings[layer].append((rect, name))
+            continue
         if sorted(shapes) != sorted(placed["shapes"]):
             raise AbstractError(f"pin {name}: the abstract's shapes {sorted(shapes)} differ from the DEF's "
                                 f"{sorted(placed['shapes'])}")
-        net = placed["net"]
-        # The net's own cuts are no port: a port on a cut layer is no landing place for the router.
-        wires = [(layer, rect) for layer, rect in ends.get(net, ())
-                 if technology["types"][layer] == "ROUTING" and (layer, rect) not in shapes]
-        reaching = [rect for layer, rect in wires for pin_layer, pin_rect in shapes
-                    if layer == pin_layer and touch(rect, pin_rect)]
-        if net not in layout.wired or not reaching:
-            raise AbstractError(f"pin {name}: its net {net} has no metal at the edge that reaches the pin")
-        ports[name] = sorted(set(wires) - set(shapes))
-        pin_nets[net] = name
+        extended = []
+        for layer, rect in shapes:
+            if layer not in metals:
+                raise AbstractError(f"pin {name}: a shape on {layer}, which is no routing layer")
+            step = pin_side(rect, outline)
+            if step is None:
+                raise AbstractError(f"pin {name}: its shape {rect} on {layer} does not stand on one edge")
+            spacing = technology["spacings"].get(layer)
+            if spacing is None:
+                raise AbstractError(f"layer {layer} has no SPACING in the technology LEF")
+            spacing = max(spacing, technology["wide_spacings"].get(layer, 0))
+            x1, y1, x2, y2 = rect
+            extended.append((layer, (x1 - (step[0] < 0), y1 - (step[1] < 0), x2 + (step[0] > 0), y2 + (step[1] > 0))))
+            if step[0] == 0:
+                slot = (max(x1 - spacing, outline[0]), y1, min(x2 + spacing, outline[2]), y2)
+            else:
+                slot = (x1, max(y1 - spacing, outline[1]), x2, min(y2 + spacing, outline[3]))
+            openings[layer].append((slot, placed["net"]))
+        ports[name] = extended
+
+    # THE LAYOUT IN THE OPENINGS
+    # Another net's metal in an opening, such as a neighbour's wire on the next track, stays an
+    # obstruction exactly as drawn. Such metal over a pin's own shape would be a short in the
+    # layout, and fails.
+    kept = defaultdict(set)
+    supply_nets = layout.supply_nets | {CELL_SUPPLY}
+    pin_shapes = defaultdict(list)
+    for name, extended in ports.items():
+        for layer, rect in extended:
+            pin_shapes[layer].append((rect, layout.pins[name]["net"]))
+    for net, layer, rect in layout.shapes:
+        if rect is None or layer not in openings:
+            continue
+        for opening, owner in openings[layer]:
+            if not overlap(rect, opening):
+                continue
+            if owner in layout.pins and layout.pins[owner]["use"] in SUPPLY_USES:
+                if net in supply_nets:
+                    continue
+            elif net == owner:
+                continue
+            kept[layer].add(intersect(rect, opening))
+        for pin, owner in pin_shapes.get(layer, ()):
+            if net != owner and overlap(rect, pin):
+                raise AbstractError(f"{layer} shape {rect} of net {net} overlaps the pin of net {owner}")
 
     # OBSTRUCTIONS
-    # Supply metal under the supply pins' own shapes stays in those pins only.
-    supply_rects = defaultdict(list)
-    for shapes in supply_pins.values():
-        for layer, rect in shapes:
-            supply_rects[layer].append(rect)
-    obstructions = defaultdict(set)
-    # A pin net's own cuts are no port, but the top's router must keep its cuts clear of them: each
-    # stands whole as an obstruction on its cut layer. Left out, the top put its V4 cuts within
-    # 33 nm of a pin's own V4 cut (24 spacing markers in run top_full_4).
-    for net in pin_nets:
-        for layer, rect in cuts.get(net, ()):
-            obstructions[layer].add(rect)
-    for net, shapes in band.items():
-        if net in pin_nets:
-            continue
-        supply = net in layout.supply_nets or net == CELL_SUPPLY
-        for layer, rect in shapes:
-            pieces = subtract_all(rect, supply_rects[layer]) if supply else [rect]
-            obstructions[layer].update(pieces)
+    obstructions = {}
+    for layer in closed:
+        obstructions[layer] = complement(outline, [rect for rect, _ in openings.get(layer, [])]) + sorted(kept[layer])
     for layer, rects in abstract.obstructions.items():
-        if layer not in metal:
-            obstructions[layer].update(rects)
-            continue
-        for rect in rects:
-            kept = intersect(rect, inner)
-            if kept:
-                obstructions[layer].add(kept)
+        if types.get(layer) not in ("ROUTING", "CUT"):
+            obstructions[layer] = list(rects)
     return ports, obstructions
 
 
@@ -881,14 +947,17 @@ def write(abstract, ports, obstructions, order, output, sources):
     lines = [f"# Generated by scripts/partition_abstract.py from {sources[0]} and {sources[1]}."]
     lines.extend(abstract.head)
     for pin in abstract.pins:
-        extra = []
-        for layer, rects in by_layer(ports.get(pin["name"], []), order):
-            extra.append(f"      LAYER {layer} ;")
-            extra.extend(rect_line(rect, units, "        ") for rect in rects)
-        if extra and "first_port_end" not in pin:
-            raise AbstractError(f"pin {pin['name']} has no port to take its edge metal")
-        end = pin.get("first_port_end", len(pin["lines"]))
-        lines.extend(pin["lines"][:end] + extra + pin["lines"][end:])
+        if pin["name"] not in ports:
+            lines.extend(pin["lines"])
+            continue
+        first_port = next(index for index, line in enumerate(pin["lines"]) if line.split() == ["PORT"])
+        lines.extend(pin["lines"][:first_port])
+        lines.append("    PORT")
+        for layer, rects in by_layer(ports[pin["name"]], order):
+            lines.append(f"      LAYER {layer} ;")
+            lines.extend(rect_line(rect, units, "        ") for rect in rects)
+        lines.append("    END")
+        lines.append(f"  END {pin['name']}")
     lines.append("  OBS")
     for layer, rects in by_layer([(layer, rect) for layer, rects in obstructions.items() for rect in rects], order):
         lines.append(f"    LAYER {layer} ;")
@@ -901,8 +970,10 @@ def write(abstract, ports, obstructions, order, output, sources):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Rewrite a partition's abstract so that within EDGE of its boundary each pin's port holds "
-                    "its own net's routed metal and the obstructions are the exact metal of the other nets.")
+        description="Rewrite a partition's abstract so that every layer in use is obstructed over the whole outline "
+                    "except each signal pin's shape and the layer's spacing beside it, and each supply pin's shapes. "
+                    "The routed DEF's shapes within EDGE of the boundary are read to check that no other net's "
+                    "metal stands in those openings.")
     parser.add_argument("abstract", help="the layout tool's abstract LEF")
     parser.add_argument("--def", dest="layout", required=True, help="the partition's routed DEF")
     parser.add_argument("--tech-lef", required=True)
@@ -929,7 +1000,7 @@ def main():
         sys.exit(f"partition_abstract: error: {error}")
     except (KeyError, IndexError, ValueError) as error:
         sys.exit(f"partition_abstract: error: cannot read the input ({type(error).__name__}: {error})")
-    print(f"wrote {arguments.output}: {len(ports)} pins with their edge metal, "
+    print(f"wrote {arguments.output}: {len(ports)} signal pins, "
           f"{sum(len(rects) for rects in obstructions.values())} obstruction shapes")
 
 

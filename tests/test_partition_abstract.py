@@ -33,33 +33,41 @@ def um(*values):
     return tuple(round(value * 1000) for value in values)
 
 
-def test_edge_band_holds_the_exact_shapes(tmp_path):
+def area(rects):
+    return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
+
+
+def covered(rects, x, y):
+    return any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in rects)
+
+
+def test_outline_closed_but_for_the_pins(tmp_path):
     result, output = generate(tmp_path)
     assert result.returncode == 0, result.stderr
     abstract = partition_abstract.Abstract(output)
     ports = {pin["name"]: set(pin["ports"][0]) for pin in abstract.pins}
-    obstructions = {layer: set(rects) for layer, rects in abstract.obstructions.items()}
+    obstructions = abstract.obstructions
 
     # PORTS
-    assert ("M3", um(1.491, 3.95, 1.509, 4)) in ports["a"]
-    assert ("M3", um(1.491, 2.999, 1.509, 3.999)) in ports["a"]
-    assert ("M1", um(2.063, 3.59, 2.081, 3.68)) in ports["b"]
-    assert ("M2", um(2.063, 3.891, 2.509, 3.909)) in ports["b"]
-    assert not any(layer.startswith("V") for layer, _ in ports["b"])
+    # A signal pin is its own shape, one unit further in; a supply pin is as the tool wrote it.
+    assert ports["a"] == {("M3", um(1.491, 3.949, 1.509, 4))}
+    assert ports["b"] == {("M3", um(2.491, 3.949, 2.509, 4))}
     assert ports["VDD"] == {("M2", um(0, 0.5, 4, 0.6))}
 
     # OBSTRUCTIONS
-    assert um(1.491, 3, 2.509, 4) not in obstructions["M3"]
-    assert um(1.991, 3, 2.009, 3.209) in obstructions["M3"]
-    assert um(2.135, 3.631, 3.509, 3.649) in obstructions["M2"]
-    assert um(1, 1, 3, 3) in obstructions["M2"]
-    assert um(0.5, 0.5, 3.5, 3) not in obstructions["M2"]
-    # A pin net's own cuts stand whole among the obstructions, on their cut layers.
-    assert obstructions["V1"] == {um(2.135, 3.631, 2.153, 3.649), um(2.063, 3.891, 2.081, 3.909)}
-    assert obstructions["V2"] == {um(2.491, 3.891, 2.509, 3.909)}
-    assert obstructions["LVTN"] == {um(1, 1, 3, 3)}
-    own = {rect for pin in ("a", "b") for layer, rect in ports[pin]}
-    assert not any(rect in own for rects in obstructions.values() for rect in rects)
+    # M3 is closed but for each pin and the 36 nm spacing to a wide shape on both sides of it, down
+    # to the pin's end.
+    slots = [um(1.455, 3.95, 1.545, 4), um(2.455, 3.95, 2.545, 4)]
+    assert area(obstructions["M3"]) == area([um(0, 0, 4, 4)]) - area(slots)
+    for x1, y1, x2, y2 in slots:
+        assert not covered(obstructions["M3"], x1, y1) and not covered(obstructions["M3"], x2 - 1, y2 - 1)
+        assert covered(obstructions["M3"], x1 - 1, y2 - 1) and covered(obstructions["M3"], x2, y2 - 1)
+        assert covered(obstructions["M3"], x1, y1 - 1)
+    assert area(obstructions["M2"]) == area([um(0, 0, 4, 4)]) - area([um(0, 0.5, 4, 0.6)])
+    assert not covered(obstructions["M2"], *um(2, 0.55))
+    for layer in ("M1", "V1", "V2"):
+        assert obstructions[layer] == [um(0, 0, 4, 4)], layer
+    assert obstructions["LVTN"] == [um(1, 1, 3, 3)]
 
     # MACRO LINES
     text = output.read_text()
@@ -70,12 +78,30 @@ def test_edge_band_holds_the_exact_shapes(tmp_path):
         assert line in text.splitlines()
 
 
-def test_pin_without_edge_metal_fails(tmp_path):
-    layout = edited(tmp_path, CASES / "block.def", "      + ROUTED M3 ( 1500 2500 ) ( * 3990 )\n"
-                    "      NEW M2 ( 1500 2500 ) ( 1800 * )\n      NEW M2 ( 1500 2500 ) VIA23 ;", " ;")
+def test_neighbour_in_a_pin_opening_stays_obstructed(tmp_path):
+    layout = edited(tmp_path, CASES / "block.def", "+ ROUTED M3 ( 2000 2000 ) ( * 3200 )",
+                    "+ ROUTED M3 ( 1536 3960 ) ( * 3990 )")
+    result, output = generate(tmp_path, layout=layout)
+    assert result.returncode == 0, result.stderr
+    obstructions = partition_abstract.Abstract(output).obstructions
+    assert um(1.527, 3.951, 1.545, 3.999) in obstructions["M3"]
+
+
+def test_other_net_over_a_pin_fails(tmp_path):
+    layout = edited(tmp_path, CASES / "block.def", "+ ROUTED M3 ( 2000 2000 ) ( * 3200 )",
+                    "+ ROUTED M3 ( 1500 3960 ) ( * 3990 )")
     result, output = generate(tmp_path, layout=layout)
     assert result.returncode != 0
-    assert "pin a: its net a has no metal at the edge" in result.stderr
+    assert "of net n2 overlaps the pin of net a" in result.stderr
+    assert not output.exists()
+
+
+def test_pin_off_the_edge_fails(tmp_path):
+    layout = edited(tmp_path, CASES / "block.def", "+ PLACED ( 1500 3975 ) N", "+ PLACED ( 1500 3900 ) N")
+    abstract = edited(tmp_path, CASES / "block.lef", "RECT  1.491 3.95 1.509 4 ;", "RECT  1.491 3.875 1.509 3.925 ;")
+    result, output = generate(tmp_path, abstract=abstract, layout=layout)
+    assert result.returncode != 0
+    assert "pin a: its shape" in result.stderr and "does not stand on one edge" in result.stderr
     assert not output.exists()
 
 

@@ -42,6 +42,11 @@ LAYER M3
   DIRECTION VERTICAL ;
   PITCH 0.036 ;
   WIDTH 0.018 ;
+  SPACING 0.018 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.018
+    WIDTH 0.019 0.036 ;
 END M3
 
 VIA VIA12 DEFAULT
