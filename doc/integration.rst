@@ -227,9 +227,35 @@ M6, M7      the square                                band wires may cross it, a
 M8, M9      the square                                supply straps
 ==========  ========================================  ==============================
 
-Note that the hand-off abstract does not open the square. It obstructs M1 to M5
-over the whole outline, keep-out included, so the chip must cut the square out
-of the abstract's obstructions before it places and connects the monitor.
+The monitor's wires and supply leave the square on a lane that the macro holds
+free of all of its own shapes, supply straps and vias included. It is the
+macro's offer to the chip:
+
+====  ========================================  =====  ======  ====================================
+Part  Area (um)                                 Layer  Tracks  Route
+====  ========================================  =====  ======  ====================================
+1     (162.053, 316.836) to (182.196, 318.756)  M4     40      east from the square's middle to the
+                                                               channel between columns 1 and 2
+2     (180.276, 316.836) to (182.196, 577.800)  M5     40      north up that channel to the north
+                                                               edge, between banks 3 and 5
+====  ========================================  =====  ======  ====================================
+
+The M4 tracks lie at y = 316.860 + 0.048 k um and the M5 tracks at
+x = 180.300 + 0.048 k um (k = 0 to 39), on the kit's own track grids. The chip
+meets part 2 on M5 at the north edge, where no pin of the macro stands below M7.
+
+The hand-off abstract leaves the square open on M1 to M5 and the lane open on
+its two layers, and obstructs everything else that the macro uses. The kit's
+technology view has no OVERLAP layer, so the macro's footprint stays the whole
+rectangle and cannot be cut around the square. The chip therefore places the
+monitor as a fixed macro at the square's coordinates before it places anything
+else, and must allow that one overlap of the two outlines in its placement and
+in its placement checks (for example a placement blockage of its own around the
+pair, and the overlap listed as expected in the checks' waivers). The chip's
+router sees the square and the lane as free and routes the monitor's signals
+and supply there on M1 to M5 only. The monitor must keep its own shapes inside
+the square and below M6, and the chip's DRC of the merged layout includes the
+band's M6 and M7 wires above it.
 
 Software sequence
 =================

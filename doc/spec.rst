@@ -604,6 +604,26 @@ the band over column 1. It has a hard placement blockage on the square plus a
 around it or over it on M6 and M7. The fetch hub sits at the band's west end,
 west of the keep-out.
 
+The monitor's own wires and supply leave the square on a lane that the top
+keeps free of every shape of its own, supply straps included, and that its
+hand-off abstract leaves open. This lane is the unit's offer to the chip:
+
+=====  ===============================================  ======  =============
+Part   Route                                            Layer   Tracks
+=====  ===============================================  ======  =============
+1      from the square's east edge, at its middle,      M4      40 (1.92 um)
+       east to the channel between columns 1 and 2
+2      north up that channel, between banks 3 and 5,    M5      40 (1.92 um)
+       to the north die edge
+=====  ===============================================  ======  =============
+
+On the released outline (367.632 x 577.800 um) part 1 spans x 162.053 to
+182.196 um and y 316.836 to 318.756 um, and part 2 spans x 180.276 to 182.196 um
+from y 316.836 um to the north edge. Part 2 stands between the band's M5 strap
+pairs at x = 178.5 and 183.9 um, so no strap is cut. Part 1 runs within the
+square's own height, where the band's M2 and M4 are already lost over the
+square, so it takes 40 M4 tracks from the cuts east of the square only.
+
 Pins and layers
 ---------------
 

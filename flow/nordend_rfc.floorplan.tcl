@@ -69,6 +69,26 @@ foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $square { ord::microns_to_dbu $value }]
 }
 
+# MONITOR LANE
+# The monitor's wires leave the square on a lane that the top keeps free of its own wires, supply
+# straps included: 40 M4 tracks east from the square's middle to the channel between columns 1 and
+# 2, then 40 M5 tracks north up that channel to the die's north edge. The M5 part stands between
+# the band's strap pairs at x = 178.5 and 183.9 um, so no strap is cut. It is obstructed before the
+# grid is built, which then leaves out its vias there.
+set lane_tracks 40
+set lane_pitch 0.048
+set lane_first_m4 316.860
+set lane_first_m5 180.300
+set lane_y1 [expr {$lane_first_m4 - $lane_pitch / 2}]
+set lane_y2 [expr {$lane_y1 + $lane_tracks * $lane_pitch}]
+set lane_x1 [expr {$lane_first_m5 - $lane_pitch / 2}]
+set lane_x2 [expr {$lane_x1 + $lane_tracks * $lane_pitch}]
+set lane_m4 [list $square_x2 $lane_y1 $lane_x2 $lane_y2]
+set lane_m5 [list $lane_x1 $lane_y1 $lane_x2 $die_height]
+odb::dbObstruction_create $block [$tech findLayer M4] {*}[lmap value $lane_m4 { ord::microns_to_dbu $value }]
+odb::dbObstruction_create $block [$tech findLayer M5] {*}[lmap value $lane_m5 { ord::microns_to_dbu $value }]
+puts [format "monitor lane: M4 %.4f %.3f %.3f %.3f, M5 %.3f %.3f %.3f %.3f" {*}$lane_m4 {*}$lane_m5]
+
 # The rows under the fence go too, so that no tap or end cap lands there.
 lassign [lmap value $fence { ord::microns_to_dbu $value }] fence_x1 fence_y1 fence_x2 fence_y2
 foreach row [$block getRows] {
