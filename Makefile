@@ -100,7 +100,10 @@ release-bars:
 	signoff run signoff/rfc_bank.toml -j 8 --release --out $(BUILD_DIR)/signoff/release-rfc_bank
 	signoff run signoff/nordend_rfc.toml -j 8 --release --out $(BUILD_DIR)/signoff/release-nordend_rfc
 
+# The technology LEF gives the wires' widths and the vias, which the partition boundary and the
+# monitor lane are checked with.
 routed-floorplan-check: $(TOP_DIR)/final.def $(BANK_ABSTRACT)
 	$(PYTHON) scripts/check_floorplan.py nordend_rfc --def $(TOP_DIR)/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(BANK_ABSTRACT)

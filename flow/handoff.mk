@@ -68,13 +68,21 @@ $(HANDOFF_TOP)/nordend_rfc.gds: $(TOP_DIR)/final.gds
 $(HANDOFF_TOP)/nordend_rfc.v: $(TOP_DIR)/final.v
 	$(handoff_copy)
 
+# The abstract must leave open the monitor's square on M1 to M5 and the lane that the unit offers
+# for the monitor's wires: 40 M4 tracks east from the square to the channel between columns 1 and
+# 2, then 40 M5 tracks north to the die edge. Each is x1 y1 x2 y2 in microns.
+MONITOR_SQUARE := 132.0528 302.79 162.0528 332.79
+MONITOR_LANE_M4 := 162.0528 316.836 182.196 318.756
+MONITOR_LANE_M5 := 180.276 316.836 182.196 577.8
+
 $(HANDOFF_TOP)/nordend_rfc.lef: $(TOP_DIR)/final.odb $(BANK_ABSTRACT) flow/nordend_rfc.handoff_abstract.tcl \
 		flow/handoff_lef_check.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	$(call layout,flow/nordend_rfc.handoff_abstract.tcl,$(HANDOFF_WORK)/nordend_rfc,abstract,$(HANDOFF_TOP_BLOCKS) \
 		LAYOUT_DIR=$(TOP_DIR) OUTPUT_DIR=$(HANDOFF_WORK)/nordend_rfc)
 	$(call handoff_check,flow/handoff_lef_check.tcl,nordend_rfc,lef_check,LEVEL=nordend_rfc \
-		ABSTRACT=$(HANDOFF_WORK)/nordend_rfc/nordend_rfc.lef SUPPLY_LAYER=M9)
+		ABSTRACT=$(HANDOFF_WORK)/nordend_rfc/nordend_rfc.lef SUPPLY_LAYER=M9 MONITOR_SQUARE="$(MONITOR_SQUARE)" \
+		MONITOR_LANE_M4="$(MONITOR_LANE_M4)" MONITOR_LANE_M5="$(MONITOR_LANE_M5)")
 	mv $(HANDOFF_WORK)/nordend_rfc/nordend_rfc.lef $@
 
 $(HANDOFF_TOP)/nordend_rfc.physical.v: $(TOP_DIR)/final.odb $(BANK_ABSTRACT) flow/handoff_netlist.tcl flow/libraries.tcl

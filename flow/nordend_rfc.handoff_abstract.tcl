@@ -76,6 +76,80 @@ foreach box $cut {
     lappend rects "     RECT  [join $microns { }] ;"
 }
 set lines [lreplace $lines $start+1 $end-1 {*}$rects]
+
+# MONITOR SQUARE AND LANE
+# The writer also closes M1 to M5 over the monitor's square, and the chip must reach the monitor
+# through the lane that the floorplan keeps free on M4 and M5. Both are opened again as the
+# layout's own routing obstructions give them: the square is the obstruction on every one of
+# M1 to M5, and every other obstruction on M4 and M5 is part of the lane.
+proc subtract_box {box cutter} {
+    lassign $box x1 y1 x2 y2
+    lassign $cutter cx1 cy1 cx2 cy2
+    if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} { return [list $box] }
+    set pieces {}
+    if {$y1 < $cy1} { lappend pieces [list $x1 $y1 $x2 $cy1] }
+    if {$cy2 < $y2} { lappend pieces [list $x1 $cy2 $x2 $y2] }
+    set low [expr {max($y1, $cy1)}]
+    set high [expr {min($y2, $cy2)}]
+    if {$x1 < $cx1} { lappend pieces [list $x1 $low $cx1 $high] }
+    if {$cx2 < $x2} { lappend pieces [list $cx2 $low $x2 $high] }
+    return $pieces
+}
+
+set keepout_layers {M1 M2 M3 M4 M5}
+set obstructions [dict create]
+foreach layer $keepout_layers { dict set obstructions $layer {} }
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $keepout_layers} continue
+    dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set squares {}
+foreach box [dict get $obstructions M1] {
+    set everywhere 1
+    foreach layer $keepout_layers {
+        if {$box ni [dict get $obstructions $layer]} { set everywhere 0 }
+    }
+    if {$everywhere && $box ni $squares} { lappend squares $box }
+}
+if {[llength $squares] != 1} {
+    error "[llength $squares] routing obstructions stand on every one of $keepout_layers, where the monitor's square alone should"
+}
+set square [lindex $squares 0]
+set openings [dict create]
+foreach layer $keepout_layers { dict set openings $layer [list $square] }
+foreach layer {M4 M5} {
+    set lane [lsearch -all -inline -exact -not [dict get $obstructions $layer] $square]
+    if {![llength $lane]} { error "no routing obstruction of the monitor lane on $layer" }
+    dict lappend openings $layer {*}$lane
+    puts "monitor lane on $layer: [llength $lane] obstructions"
+}
+puts "monitor square: $square"
+
+foreach layer $keepout_layers {
+    set obs_start [lsearch -exact $lines "  OBS"]
+    set start [lsearch -exact -start [expr {max($obs_start, 0)}] $lines "    LAYER $layer ;"]
+    if {$obs_start < 0 || $start < 0} { error "$abstract has no $layer obstruction" }
+    set end $start
+    set kept {}
+    while {[regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} [lindex $lines [incr end]] -> x1 y1 x2 y2]} {
+        set pieces [list [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]]
+        foreach cutter [dict get $openings $layer] {
+            set pieces [concat {*}[lmap piece $pieces { subtract_box $piece $cutter }]]
+        }
+        lappend kept {*}$pieces
+    }
+    set rects {}
+    foreach box $kept {
+        set microns [lmap value $box { string trimright [string trimright [format %.3f [expr {double($value) / $units}]] 0] . }]
+        lappend rects "     RECT  [join $microns { }] ;"
+    }
+    if {![llength $rects]} { error "$abstract: nothing of the $layer obstruction is left" }
+    set lines [lreplace $lines $start+1 $end-1 {*}$rects]
+    puts "$layer obstruction: [expr {$end - $start - 1}] shapes, [llength $rects] once opened"
+}
+
 set channel [open $abstract w]
 puts -nonewline $channel [join $lines \n]
 close $channel

@@ -80,7 +80,96 @@ def pin(name, x, y, layer="M5"):
             f"        + PLACED ( {int(x * UNITS)} {int(y * UNITS)} ) N ;\n")
 
 
-def design(name, die, components, pins, nets, blockages=""):
+def tech_lef():
+    return HEADER + """VERSION 5.8 ;
+LAYER M3
+  TYPE ROUTING ;
+  WIDTH 0.018 ; # least width
+END M3
+LAYER V3
+  TYPE CUT ;
+  WIDTH 0.024 ;
+END V3
+LAYER M4
+  TYPE ROUTING ;
+  WIDTH 0.024 ;
+END M4
+LAYER V4
+  TYPE CUT ;
+END V4
+LAYER M5
+  TYPE ROUTING ;
+  WIDTH 0.024 ;
+END M5
+LAYER M6
+  TYPE ROUTING ;
+  WIDTH 0.032 ;
+END M6
+VIA VIA34 Default
+  LAYER M3 ;
+    RECT -0.009 -0.018 0.009 0.018 ;
+  LAYER M4 ;
+    RECT -0.018 -0.012 0.018 0.012 ;
+  LAYER V3 ;
+    RECT -0.009 -0.012 0.009 0.012 ;
+END VIA34
+VIA VIA45 Default
+  LAYER M4 ;
+    RECT -0.020 -0.012 0.020 0.012 ;
+  LAYER M5 ;
+    RECT -0.012 -0.020 0.012 0.020 ;
+  LAYER V4 ;
+    RECT -0.012 -0.012 0.012 0.012 ;
+END VIA45
+END LIBRARY
+"""
+
+
+def partition_lef():
+    """The partition at its real size, with one pin on M3, one on M5 and a strap of each rail on M6.
+    Each signal pin runs a micron in from the north edge."""
+    return HEADER + """VERSION 5.8 ;
+MACRO RFC_BANK
+  CLASS BLOCK ;
+  SIZE 82.080 BY 204.660 ;
+  PIN fetch_in_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M3 ;
+        RECT 40.005 203.660 40.023 204.660 ;
+    END
+  END fetch_in_valid
+  PIN fetch_out_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 44.988 203.660 45.012 204.660 ;
+    END
+  END fetch_out_ready
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT 0.000 100.000 82.080 100.288 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M6 ;
+        RECT 0.000 105.400 82.080 105.688 ;
+    END
+  END VSS
+END RFC_BANK
+END LIBRARY
+"""
+
+
+def design(name, die, components, pins, nets, blockages="", specials=None):
     text = HEADER + f"VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN {name} ;\n"
     text += f"UNITS DISTANCE MICRONS {UNITS} ;\n"
     text += f"DIEAREA ( 0 0 ) ( {int(die[0] * UNITS)} {int(die[1] * UNITS)} ) ;\n"
@@ -88,7 +177,7 @@ def design(name, die, components, pins, nets, blockages=""):
     text += f"PINS {len(pins)} ;\n" + "".join(pins) + "END PINS\n"
     if blockages:
         text += blockages
-    text += "SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 0 ) ( 1000 0 )\n      NEW M6 288 + SHAPE STRIPE ( 0 500 ) ( 1000 500 ) ;\nEND SPECIALNETS\n"
+    text += specials or "SPECIALNETS 1 ;\n    - VDD ( * VDD ) + USE POWER\n      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 0 ) ( 1000 0 )\n      NEW M6 288 + SHAPE STRIPE ( 0 500 ) ( 1000 500 ) ;\nEND SPECIALNETS\n"
     text += f"NETS {len(nets)} ;\n" + "".join(nets) + "END NETS\nEND DESIGN\n"
     return text
 
@@ -148,6 +237,54 @@ def top():
     return design("nordend_rfc", (width, height), components, pins, nets, blockages)
 
 
+def routed_top(fault=None):
+    """The real outline with eight partitions, the keep-out and the monitor lane blocked, and two
+    nets that reach their pins straight down their own tracks. A fault names one change: a wire
+    that runs on past its pin, a via inside an outline, wires in the lane, or a ground strap over
+    a partition's power pin."""
+    width, height = 367632, 577800
+    components = []
+    for column in range(4):
+        x = 2160 + column * 93744
+        components.append(f"    - u_bank{2 * column} RFC_BANK + FIXED ( {x} 2160 ) N ;\n")
+        components.append(f"    - u_bank{2 * column + 1} RFC_BANK + FIXED ( {x} 370980 ) FS ;\n")
+    pins = [pin("fetch_valid", 0.042, 300.0, "M4"), pin("fetch_ready", 0.042, 250.0, "M4")]
+    square = "( 132053 302790 ) ( 162053 332790 )"
+    blockages = [f"    - LAYER {layer} RECT {square} ;\n" for layer in ("M1", "M2", "M3", "M4", "M5")]
+    blockages.append("    - LAYER M4 RECT ( 162053 316836 ) ( 182196 318756 ) ;\n")
+    blockages.append("    - LAYER M5 RECT ( 180276 316836 ) ( 182196 577800 ) ;\n")
+    blockages.append("    - PLACEMENT RECT ( 129053 299790 ) ( 165053 335790 ) ;\n")
+    blockages = f"BLOCKAGES {len(blockages)} ;\n" + "".join(blockages) + "END BLOCKAGES\n"
+
+    # u_bank0's pin on M3 spans y 205.820 to 206.820, u_bank1's 370.980 to 371.980 and
+    # u_bank2's pin on M5 spans y 205.820 to 206.820.
+    bottom_end = 205700 if fault == "past pin" else 205900
+    valid = ["      + ROUTED M4 ( 42 300000 ) ( 42174 * ) VIA34\n",
+             f"      NEW M3 ( 42174 300000 ) ( * {bottom_end} )\n",
+             "      NEW M3 ( 42174 300000 ) ( * 371900 )\n"]
+    if fault == "via":
+        valid.append("      NEW M3 ( 42174 371500 ) VIA34\n")
+    ready = ["      + ROUTED M4 ( 42 250000 ) ( 140904 * ) VIA45\n",
+             "      NEW M5 ( 140904 250000 ) ( * 205900 )\n"]
+    if fault == "lane":
+        ready.append("      NEW M4 ( 165000 317004 ) ( 175000 * )\n")
+    nets = ["    - fetch_valid ( PIN fetch_valid ) ( u_bank0 fetch_in_valid ) ( u_bank1 fetch_in_valid ) + USE SIGNAL\n"
+            + "".join(valid).rstrip("\n") + " ;\n",
+            "    - fetch_ready ( PIN fetch_ready ) ( u_bank2 fetch_out_ready ) + USE SIGNAL\n"
+            + "".join(ready).rstrip("\n") + " ;\n"]
+
+    # u_bank0's VDD strap on M6 spans y 102.160 to 102.448, its VSS strap 107.560 to 107.848.
+    ground = "( 2160 102304 ) ( 84240 102304 )" if fault == "supply" else "( 2160 107704 ) ( 84240 107704 )"
+    specials = ("SPECIALNETS 2 ;\n"
+                "    - VDD ( * VDD ) + USE POWER\n"
+                "      + ROUTED M6 288 + SHAPE STRIPE ( 2160 102304 ) ( 84240 102304 ) ;\n"
+                "    - VSS ( * VSS ) + USE GROUND\n"
+                f"      + ROUTED M6 288 + SHAPE STRIPE {ground}"
+                + ("\n      NEW M5 120 + SHAPE STRIPE ( 181236 400000 ) ( 181236 500000 )" if fault == "lane" else "")
+                + " ;\nEND SPECIALNETS\n")
+    return design("nordend_rfc", (width / UNITS, height / UNITS), components, pins, nets, blockages, specials)
+
+
 def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).parent
     files = {
@@ -155,6 +292,13 @@ def main():
         "good_bank.def": partition(True),
         "bad_bank.def": partition(False),
         "bad_top.def": top(),
+        "tech.lef": tech_lef(),
+        "partition.lef": partition_lef(),
+        "routed_top.def": routed_top(),
+        "past_pin_top.def": routed_top("past pin"),
+        "via_top.def": routed_top("via"),
+        "lane_top.def": routed_top("lane"),
+        "supply_top.def": routed_top("supply"),
     }
     for flow, good in (("good_flow", True), ("bad_flow", False)):
         for name, text in settings(good).items():
