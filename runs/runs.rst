@@ -86,6 +86,12 @@ mutants_1            5881dd6+  both         mutants, bench   --        --       
 top_bench_1          5881dd6+  nordend_rfc  bench, coverage  --        --        --         --        --      --
 top_mutants_1        5881dd6+  nordend_rfc  mutants          --        --        --         --        --      --
 bank_mutants_1       5881dd6+  rfc_bank     mutants, bench   --        --        --         --        --      --
+bench_time_1         a932408   nordend_rfc  bench profile    --        --        --         --        --      --
+top_bench_2          a932408+  nordend_rfc  bench            --        --        --         --        --      --
+top_bench_3          a932408+  nordend_rfc  bench            --        --        --         --        --      --
+top_bench_4          a932408+  nordend_rfc  bench            --        --        --         --        --      --
+top_mutants_2        a932408+  nordend_rfc  mutants          --        --        --         --        --      --
+bank_mutants_2       a932408+  rfc_bank     mutants          --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -113,9 +119,10 @@ wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 *Flat timing and the own checks on the layouts of route_top_32* (``flat_5`` and
 ``gatesim_final_3``), *Both levels signed off* (``bank_full_4``,
 ``bank_release_2``, ``top_full_5`` and ``top_release_1``), *Release 1.0*
-(``bank_full_5`` to ``top_release_2``, on a clean clone) and *Surviving mutants
+(``bank_full_5`` to ``top_release_2``, on a clean clone), *Surviving mutants
 and the bench* (``mutants_1``, ``top_bench_1``, ``top_mutants_1`` and
-``bank_mutants_1``). ``handoff_1`` to
+``bank_mutants_1``) and *Bench run time* (``bench_time_1``, ``top_bench_2`` to
+``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;

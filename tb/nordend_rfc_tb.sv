@@ -759,6 +759,7 @@ module nordend_rfc_tb;
     bit granted;
     logic [287:0] w_entry;
     logic [25:0] b_entry;
+    bit returns_quiet;
 
     // Reset phase
     if (!rst_n) begin
@@ -805,18 +806,20 @@ module nordend_rfc_tb;
     end else begin
 
       // Fetch returns
+      // Most cycles return nothing, so all ports are compared with zero at once and one by one only otherwise.
+      returns_quiet = fetch_rvalid === 8'd0 && fetch_rdata === '0;
       for (int port = 0; port < 8; port++) begin
-        data = fetch_rdata[320*port +: 320];
         if (fetch_due[port].size() > 0 && fetch_due[port][0].due == 64'(cycle)) begin
           expectation = fetch_due[port].pop_front();
           if (fetch_rvalid[port] !== 1'b1) begin
             fail($sformatf("port %0d: no return for request %h granted in cycle %0d", port, expectation.request,
                            expectation.grant));
           end else begin
-            check_return(port, expectation, data);
+            check_return(port, expectation, fetch_rdata[320*port +: 320]);
             fetch_returns++;
           end
-        end else begin
+        end else if (!returns_quiet) begin
+          data = fetch_rdata[320*port +: 320];
           if (fetch_rvalid[port] !== 1'b0) fail($sformatf("port %0d: fetch_rvalid with no request granted 12 cycles before", port));
           if (data !== '0) fail($sformatf("port %0d: fetch_rdata not zero while fetch_rvalid is low", port));
         end
@@ -982,12 +985,13 @@ module nordend_rfc_tb;
 
   // PORT DRIVERS
   // Inputs change at the falling edge, half a cycle away from the sampling edge.
+  // A port's request and data are zero whenever its valid is low, so an idle port is left as it is.
   always @(negedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (fetch_plan[port].size() > 0 && fetch_enable[port] && tb_chance(drive_state, fetch_valid_percent)) begin
         fetch_valid[port] = 1'b1;
         fetch_req[40*port +: 40] = fetch_plan[port][0];
-      end else begin
+      end else if (fetch_valid[port]) begin
         fetch_valid[port] = 1'b0;
         fetch_req[40*port +: 40] = '0;
       end
@@ -996,7 +1000,7 @@ module nordend_rfc_tb;
       if (wb_plan[port].size() > 0 && wb_enable[port] && tb_chance(drive_state, wb_valid_percent)) begin
         wb_valid[port] = 1'b1;
         wb_data[176*port +: 176] = wb_plan[port][0];
-      end else begin
+      end else if (wb_valid[port]) begin
         wb_valid[port] = 1'b0;
         wb_data[176*port +: 176] = '0;
       end

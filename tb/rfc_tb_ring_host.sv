@@ -21,6 +21,18 @@ module rfc_tb_ring_host (
   int errors;
   int lost_packets;
 
+  // Reply of the packet on the ring, judged by the output monitor at each rising edge
+  typedef enum logic [1:0] {
+    WAITING,
+    RECEIVED,
+    LOST,
+    TIMED_OUT
+  } reply_state_t;
+  reply_state_t reply_state;
+  bit awaiting_reply;
+  longint reply_reset_cycle;
+  int waited;
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;
@@ -30,6 +42,8 @@ module rfc_tb_ring_host (
     sending = 1'b0;
     errors = 0;
     lost_packets = 0;
+    awaiting_reply = 1'b0;
+    reply_state = WAITING;
   end
 
   // OUTPUT MONITOR
@@ -56,6 +70,18 @@ module rfc_tb_ring_host (
       end
       bytes_out.delete();
     end
+
+    // Reply wait
+    if (awaiting_reply) begin
+      if (packets_out.size() != 0) begin
+        reply_state = RECEIVED;
+      end else begin
+        waited++;
+        if (last_reset_cycle != reply_reset_cycle || !ring_rst_n || !rst_n) reply_state = LOST;
+        else if (waited > LEAVE_LIMIT) reply_state = TIMED_OUT;
+      end
+      if (reply_state != WAITING) awaiting_reply = 1'b0;
+    end
   end
 
   // TRANSFER
@@ -63,8 +89,6 @@ module rfc_tb_ring_host (
   task automatic transfer(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data,
                           output logic [47:0] reply, output bit received);
     logic [7:0] packet [6];
-    longint start_reset;
-    longint waited;
     while (busy) @(posedge ring_clk);
     busy = 1'b1;
     packets_out.delete();
@@ -74,7 +98,7 @@ module rfc_tb_ring_host (
     packet[3] = data[15:8];
     packet[4] = data[23:16];
     packet[5] = data[31:24];
-    start_reset = last_reset_cycle;
+    reply_reset_cycle = last_reset_cycle;
     sending = 1'b1;
     for (int index = 0; index < 6; index++) begin
       @(negedge ring_clk);
@@ -88,25 +112,25 @@ module rfc_tb_ring_host (
     received = 1'b0;
     reply = '0;
     waited = 0;
-    forever begin
-      @(posedge ring_clk);
-      #0.01;
-      if (packets_out.size() != 0) begin
+    reply_state = WAITING;
+    awaiting_reply = 1'b1;
+
+    // The task sleeps until the monitor's verdict instead of waking in every ring cycle of the packet.
+    // The verdict is read 10 ps after its edge, which sets where the caller's next actions fall.
+    wait (reply_state != WAITING);
+    #0.01;
+    case (reply_state)
+      RECEIVED: begin
         reply = packets_out.pop_front();
         received = 1'b1;
-        break;
       end
-      waited++;
-      if (last_reset_cycle != start_reset) begin
-        lost_packets++;
-        break;
-      end else if (waited > LEAVE_LIMIT) begin
+      LOST: lost_packets++;
+      default: begin
         $display("ERROR ring: packet %h %h did not leave the ring within %0d ring cycles", header, address,
                  LEAVE_LIMIT);
         errors++;
-        break;
       end
-    end
+    endcase
     busy = 1'b0;
   endtask
 

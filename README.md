@@ -110,8 +110,11 @@ Open:
   The other eleven show only after counts of 65,536 and more, only from a
   start state other than the mutant check's, or never under legal stimulus.
   The record *Surviving mutants and the bench* gives the reason for each.
-- The bench's 11 runs took 24 to 39 s in the sign-off command, against its
-  40 s limit, the longer figures with other runs sharing the machine.
+- The bench's 11 runs take 36.5 to 38.4 s in the sign-off command with the
+  machine's load average at 5 to 11, against its 40 s limit. 85 % of the
+  simulated cycles wait on register-ring packets at 250 MHz, one at a time,
+  so the time falls much further only with a faster ring clock in some runs or
+  fewer register reads (record *Bench run time*).
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
