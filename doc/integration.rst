@@ -324,6 +324,73 @@ period without hold checks. ``scan_en`` also opens every clock gate. Only the
 shift is constrained. Capture, and the change of ``scan_en`` between shift and
 capture, have no mode in the constraints.
 
+Spare cells
+===========
+
+Both levels hold spare cells for a later change in metal only. The cells, their
+grid and their reach are given in the specification's section Spare cells. Every
+spare is named ``spare_<cluster>_<kind>_<n>``, where the cluster is a number
+unique within its level, or ``ring`` for the flop beside the ring node. The tie
+net of a cluster is ``spare_<cluster>_low``. The partition has clusters 0 to 23
+and the top clusters 0 to 58, so ``u_bank3/spare_7_ao22_0`` and
+``spare_7_ao22_0`` are different cells.
+
+The spares are fixed at placement and kept out of every repair. Gates, tie
+cells and tie nets are dont_touch from placement on, and the flops from the end
+of clock tree synthesis. Placement lists every spare with its cell, origin and
+orientation in ``build/LEVEL/place.spares.rpt``, and the clock tree stage fails
+if one has moved or changed. A spare that a change has used keeps its place and
+cell, so the list stays valid after the change.
+
+Using a gate
+------------
+
+A change takes the nearest cluster within 50 um of the nets that it patches.
+
+* Move each input that it needs from ``spare_<cluster>_low`` to its new net, and
+  join the output to the loads, which leave their old driver.
+* An input that stays on the tie net is low. An AOI21 with ``B`` low is a NAND2,
+  and an AO22 with ``B1`` low is an AND2.
+* A 2:1 mux is the AO22 with one inverter: ``A1`` = select, ``A2`` = input 1,
+  ``B1`` = select through the inverter, ``B2`` = input 0.
+* The buffer serves to split a long load or to add delay for hold.
+
+A patch pays for its two wires in setup. Near the farthest point of the
+partition's grid (about 23 um) the spare and its wires take about 90 ps at SS,
+and at the full reach about 150 ps, so the path must have that much slack.
+
+Adding a register
+-----------------
+
+Each cluster has two ``DFFHQNx1`` whose ``CLK`` already sits on a leaf of the
+``clk`` tree, so the clock needs no new wire. ``D`` is on the tie net and
+``QN`` is open. The flop has only the inverted output and no reset, and every
+register of the design resets synchronously, so the reset goes in ahead of
+``D`` with a gate of the same cluster:
+
+* Q reset to 0: ``D`` = NAND2 (``rst_n``, next), and ``QN`` is then the register.
+* Q reset to 1: ``D`` = AND2 (``rst_n``, next inverted), with the next value
+  inverted by a spare inverter, and ``QN`` is again the register.
+* Where the logic wants the inverted value, ``D`` = AND2 (``rst_n``, next) and
+  ``QN`` is that value, reset to 1.
+
+``rst_n`` here is the level's synchronous core reset: the partition's
+``rst_n`` pin net, and at the top the output of the reset tree's stage nearest
+the change. A spare flop is on no scan chain, so a register added this way is
+not scanned.
+
+A register on ``ring_clk`` for the ring node uses ``spare_ring_dff_0``, whose
+``CLK`` is on the ``ring_clk`` tree beside the node. Its reset is the node's
+ring-side reset, and its gate comes from the nearest cluster. The flop's own
+tie cell is ``spare_ring_tielo_0``.
+
+After a change
+--------------
+
+The change must still pass the equivalence check against its changed RTL, the
+scan shift check, and the flow's timing at SS and FF. The spares that it leaves
+unused change nothing in either proof, as they drive no output.
+
 Hand-off
 ========
 

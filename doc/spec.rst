@@ -669,6 +669,102 @@ depends on how much of column 1's pin span lies east of the cut. We estimate
 74 %), so this is the tightest cut. The floorplan check script reports demand
 against supply at every cut and fails above 70 %.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional change can go in
+metal only. They stand in clusters, and each cluster holds what a typical
+control fix needs. Every spare is LVT at the smallest drive that the flow allows
+(the ``xp`` drives are barred), and one tie-low cell holds every input of its
+cluster low. Outputs stay open.
+
+=========  ====================  =====  ==========  ==========================
+Kind       Cell                  Count  Area (um2)  Use
+=========  ====================  =====  ==========  ==========================
+``nand2``  ``NAND2x1``           1      0.087
+``nor2``   ``NOR2x1``            1      0.087
+``inv``    ``INVx1``             2      0.087       also the mux's select
+``buf``    ``BUFx2``             1      0.073
+``ao22``   ``AO22x1``            1      0.131       2:1 mux with an inverter
+``aoi21``  ``AOI21x1``           1      0.117
+``oai21``  ``OAI21x1``           1      0.117
+``and2``   ``AND2x2``            1      0.087       synchronous reset of a flop
+``dff``    ``DFFHQNx1``          2      0.583
+``tielo``  ``TIELOx1``           1      0.044       holds every input low
+cluster                          12     1.414       5.24 um of one row
+=========  ====================  =====  ==========  ==========================
+
+The kit has no mux cell and its only flop with a reset is asynchronous, while
+every register of the design resets synchronously. The mux is therefore an AO22
+with an inverter, and a spare flop is a plain ``DFFHQN`` with its reset built
+from a spare gate ahead of ``D``. The spare flops take their clock from a leaf
+of the ``clk`` tree, since their ``CLK`` pins join the clock net before the tree
+is built. They are added after the scan chains are stitched and stay out of
+them. Each ring node also has one ``DFFHQNx1`` on ``ring_clk`` beside it, with a
+tie cell of its own, placed at the middle of the node's registers.
+
+Reach
+~~~~~
+
+A metal-only change puts one spare gate into a path. It adds two wires, one
+from the net's driver to the spare and one from the spare back to the loads.
+We give the change a quarter of the period after the setup uncertainty,
+(673.4 - 20) / 4 = 163 ps at SS, and leave the rest to the logic that it
+patches. Each of the two legs (an x1 gate and its wire) then has about 81 ps.
+
+We measured a ``NAND2x1`` at SS with the 5 % late derate, driving a wire of
+length L into a ``NAND2x1``. The wire is a distributed RC line at the mean of
+the M4 and M5 values that the flow's parasitic estimate uses (20 ohm/um and
+0.18 fF/um).
+
+=========  ================  ====================
+L (um)     Delay (ps)        Slew at load (ps)
+=========  ================  ====================
+0          22                32
+25         48                87
+50         75                144
+75         103               203
+100        132               264
+150        194               395
+=========  ================  ====================
+
+A leg reaches 81 ps at about 56 um. We take 50 um as the reach, which leaves
+about 10 % for the router's detours. Two legs of 50 um cost 149 ps.
+
+Grid
+~~~~
+
+Each cluster stands at the middle of a cell of a regular grid over the rows.
+With pitches ``px`` and ``py``, no point is further than ``(px + py) / 2`` from
+a grid point, so the reach bounds the sum of the pitches at 100 um. A point on
+no row (a macro or its halo) or inside a placement blockage gets no cluster.
+The cluster takes the free run of sites nearest its point, and every spare is
+fixed there before the clock tree is built.
+
+The partition's set is sized by area, not by reach. Routed, release 1.0 stood at
+63.0 % (6,528 um2 over 10,366 um2), so about 106 um2 were left below 64 %. The
+hold repair needs about 30 um2 of it, and the spares may take about 50 um2. We
+use a pitch of at most 20.6 um, which gives 4 by 10 points (20.52 x 20.47 um).
+Sixteen fall on the macros, which leaves two columns of 8 in the logic column and
+4 columns of 2 in the strip along the band edge. The band has room for more, and
+its pitch is at most 33 um, which gives 12 by 5 points over its rows
+(30.64 x 31.97 um). One point falls in the keep-out.
+
+============  ========  ===========  =====  ==========  ================
+Level         Grid      Clusters     Cells  Area (um2)  Farthest cell
+============  ========  ===========  =====  ==========  ================
+rfc_bank      4 x 10    24 + ring    290    34.28       22.6 um
+nordend_rfc   12 x 5    59 + ring    710    83.78       31.3 um
+============  ========  ===========  =====  ==========  ================
+
+The farthest cell is measured on the placed layout, from a cell to the middle
+of its nearest cluster. A change at that distance costs about 2 x 45 ps in the
+partition and 2 x 55 ps at the top, against 2 x 75 ps at the full reach.
+
+We expected the partition at about 63.3 % with the spares, before the hold
+repair. The routed partition came out at 62.5 % (6,479 um2), since the repairs
+of the new placement added less than those of release 1.0.
+
 Budgets
 =======
 

@@ -43,7 +43,7 @@ $(BANK_DIR)/floorplan.odb: $(BANK_DIR)/floorplan.fingerprint
 	$(call layout,flow/rfc_bank.floorplan.tcl,$(BANK_DIR),floorplan,NETLIST=$(BANK_DIR)/synth/rfc_bank.v)
 
 $(BANK_DIR)/place.fingerprint: $(BANK_DIR)/floorplan.odb constraints/rfc_bank.func.sdc \
-		flow/rfc_bank.place.tcl $(LAYOUT_COMMON) FORCE
+		flow/rfc_bank.place.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(BANK_DIR)/place.odb $(BANK_DIR)/rfc_bank.lef &: $(BANK_DIR)/place.fingerprint
 	$(call layout,flow/rfc_bank.place.tcl,$(BANK_DIR),place,)
@@ -81,13 +81,13 @@ rfc_bank-final-views: $(BANK_FINAL)/rfc_bank_SS.lib $(BANK_FINAL)/rfc_bank_TT.li
 REPAIR_CORNERS := SS FF
 
 $(BANK_DIR)/cts.fingerprint: $(BANK_DIR)/place.odb constraints/rfc_bank.func.sdc flow/rfc_bank.cts.tcl \
-		flow/libraries.tcl FORCE
+		flow/spares.tcl flow/libraries.tcl FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_CTS_ARGS))
 $(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.fingerprint
 	$(call layout,flow/rfc_bank.cts.tcl,$(BANK_DIR),cts,CORNERS="$(REPAIR_CORNERS)")
 
 $(BANK_DIR)/route.fingerprint: $(BANK_DIR)/cts.odb constraints/rfc_bank.func.sdc flow/rfc_bank.route.tcl \
-		flow/final_outputs.tcl flow/libraries.tcl FORCE
+		flow/final_outputs.tcl flow/spares.tcl flow/libraries.tcl FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ABSTRACT_ARGS) $(LAYOUT_HOLD_ARGS))
 $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.v $(BANK_FINAL)/rfc_bank.lef &: $(BANK_DIR)/route.fingerprint
 	@mkdir -p $(BANK_FINAL)
@@ -144,7 +144,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.fingerprint
 	$(call layout,flow/nordend_rfc.floorplan.tcl,$(TOP_DIR),floorplan,NETLIST=$(TOP_DIR)/synth/nordend_rfc.v $(TOP_BLOCKS))
 
 $(TOP_DIR)/place.fingerprint: $(TOP_DIR)/floorplan.odb constraints/nordend_rfc.func.sdc \
-		flow/nordend_rfc.place.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.place.tcl flow/spares.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.fingerprint
 	$(call layout,flow/nordend_rfc.place.tcl,$(TOP_DIR),place,$(TOP_BLOCKS))
@@ -165,14 +165,14 @@ nordend_rfc-gds: $(TOP_DIR)/final.gds
 TOP_SESSION := flow/nordend_rfc.session.tcl flow/libraries.tcl
 
 $(TOP_DIR)/cts.fingerprint: $(TOP_DIR)/place.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.cts.tcl \
-		flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/partition_clocks.tcl flow/spares.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_CTS_ARGS))
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.fingerprint
 	$(call layout,flow/nordend_rfc.cts.tcl,$(TOP_DIR),cts,$(TOP_REPAIR_BLOCKS))
 
 # Global routing with its repairs, then the detailed route in a session of its own.
 $(TOP_DIR)/route.fingerprint: $(TOP_DIR)/cts.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.route.tcl \
-		flow/nordend_rfc.detail.tcl flow/tracks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.detail.tcl flow/tracks.tcl flow/spares.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS))
 $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.def &: $(TOP_DIR)/route.fingerprint
 	$(call layout,flow/nordend_rfc.route.tcl,$(TOP_DIR),route,$(TOP_REPAIR_BLOCKS))
@@ -194,7 +194,7 @@ $(TOP_DIR)/detail.spef: $(TOP_DIR)/detail.def $(BANK_ABSTRACT) flow/extract.tcl 
 
 # The timing ECO on the extracted routed layout, then fill, gives the final database.
 $(TOP_DIR)/eco.fingerprint: $(TOP_DIR)/detail.odb $(TOP_DIR)/detail.spef constraints/nordend_rfc.func.sdc \
-		flow/nordend_rfc.eco.tcl flow/final_outputs.tcl flow/partition_clocks.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) \
+		flow/nordend_rfc.eco.tcl flow/final_outputs.tcl flow/partition_clocks.tcl flow/spares.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) \
 		$(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR) $(REPAIR_CORNERS) $(LAYOUT_ECO_OPT_ARGS))
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/eco.fingerprint

@@ -1,4 +1,5 @@
 source flow/nordend_rfc.session.tcl
+source flow/spares.tcl
 
 read_db $build_dir/place.odb
 read_sdc constraints/nordend_rfc.func.sdc
@@ -27,6 +28,7 @@ set_wire_rc -clock -layer M5
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -apply_ndr root_only {*}$cts_args
+hold_spare_flops
 
 # PARTITION CLOCK BRANCH
 # An H of buffers in the middle of the band: a feed buffer where the port's wire enters the band,
@@ -173,6 +175,7 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement
+check_spare_cells $build_dir/place.spares.rpt
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
 

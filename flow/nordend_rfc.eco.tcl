@@ -1,5 +1,6 @@
 source flow/nordend_rfc.session.tcl
 source flow/final_outputs.tcl
+source flow/spares.tcl
 open_routed_stage detail.odb $build_dir/detail.spef
 
 # TIMING ECO
@@ -92,6 +93,7 @@ puts "eco: [dict size $cells_before] cells removed, $rerouted nets routed anew"
 # detailed route.
 global_route -end_incremental -allow_congestion
 check_placement
+check_spare_cells $build_dir/place.spares.rpt
 detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $build_dir/eco.antenna.rpt
 

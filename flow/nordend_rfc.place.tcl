@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/regions.tcl
+source flow/spares.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/floorplan.odb
@@ -159,6 +160,11 @@ set handshake_field [create_blockage -region [list 0 [expr {$handshake_low_um - 
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $handshake_field
 remove_placement_regions
+
+# SPARE CELLS
+# They are placed while the edge buffers are still firm, so that none lands on their rows.
+add_spare_cells 33.0 33.0 clk ring_clk u_ring_node.*
+
 foreach inst [$block getInsts] {
     if {[is_port_buffer $inst] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
@@ -202,6 +208,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 check_placement
+record_spare_cells $build_dir/place.spares.rpt
 
 # Sized for their wires, the port buffers stay as they are through the later repairs and the
 # ECO, which had removed two of them (run top_full_3).

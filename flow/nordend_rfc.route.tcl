@@ -1,4 +1,5 @@
 source flow/nordend_rfc.session.tcl
+source flow/spares.tcl
 open_routed_stage cts.odb
 
 # Over the partitions only M7 is free, since their abstracts close every lower layer. The band
@@ -33,6 +34,7 @@ set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement
+check_spare_cells $build_dir/place.spares.rpt
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build_dir/groute.setup.rpt

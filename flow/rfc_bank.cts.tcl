@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/spares.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/place.odb
@@ -32,6 +33,7 @@ set_wire_rc -clock -layer M5
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}$cts_args
+hold_spare_flops
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, as a sibling of the leaf buffer
 # of the free-running tree (buffers alone from the clock port) that stands nearest. The nearest
@@ -100,6 +102,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
+check_spare_cells $build_dir/place.spares.rpt
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/floorplan.odb
@@ -29,6 +30,9 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $density
 
+# SPARE CELLS
+add_spare_cells 20.6 20.6 clk ring_clk u_ring_node.*
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -36,6 +40,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 check_placement
+record_spare_cells $build_dir/place.spares.rpt
 
 # REPORTS
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source flow/libraries.tcl
 source flow/final_outputs.tcl
+source flow/spares.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/cts.odb
@@ -52,6 +53,7 @@ repair_timing -hold -hold_margin 7 {*}$hold_args
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+check_spare_cells $build_dir/place.spares.rpt
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # FILL
