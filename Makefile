@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk
+include flow/spare_trial.mk
 include tools/sim.mk
 include tools/checks.mk
 
