@@ -159,11 +159,20 @@ set handshake_field [create_blockage -region [list 0 [expr {$handshake_low_um - 
 # here, and repair follows once the regions are gone.
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $handshake_field
-remove_placement_regions
 
 # SPARE CELLS
-# They are placed while the edge buffers are still firm, so that none lands on their rows.
-add_spare_cells 33.0 33.0 clk ring_clk u_ring_node.*
+# They are placed while the edge buffers are still firm, so that none lands on their rows. The
+# strips of AXI and writeback port registers take no cluster: their port paths have the least
+# slack, and with clusters among the AXI port registers the read address ready input missed setup
+# by 31 ps, against +3.4 ps without spares.
+set port_strips {}
+foreach region [$block getRegions] {
+    if {[$region getName] ni {axi_ports writeback_ports}} continue
+    foreach box [$region getBoundaries] { lappend port_strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+if {[llength $port_strips] != 2} { error "spares: [llength $port_strips] port register strips found, 2 expected" }
+remove_placement_regions
+add_spare_cells 33.0 33.0 clk ring_clk u_ring_node.* $port_strips
 
 foreach inst [$block getInsts] {
     if {[is_port_buffer $inst] && [$inst getPlacementStatus] eq "FIRM"} {

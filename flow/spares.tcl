@@ -15,27 +15,34 @@ set spare_cluster {
     dff DFFHQNx1
 }
 
-# Rows with the cells and blockages that nothing will move, so that a spare lands on free sites.
-proc spare_row_obstacles {} {
+# Rows with the cells and blockages that nothing will move, and the boxes kept clear (x1 y1 x2 y2
+# in database units), so that a spare lands on free sites.
+proc spare_row_obstacles {{keep_clear {}}} {
     set block [ord::get_db_block]
     set rows {}
     foreach row [$block getRows] {
         lappend rows [list $row [$row getBBox] {}]
     }
-    set boxes {}
+    set boxes $keep_clear
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { lappend boxes [$inst getBBox] }
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft] && [$blockage getMaxDensity] in {0 0.0 100 100.0}} { lappend boxes [$blockage getBBox] }
+        if {![$blockage isSoft] && [$blockage getMaxDensity] in {0 0.0 100 100.0}} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     set indexed {}
     foreach entry $rows {
         lassign $entry row box taken
         foreach obstacle $boxes {
-            if {[$obstacle yMax] > [$box yMin] && [$obstacle yMin] < [$box yMax] &&
-                [$obstacle xMax] > [$box xMin] && [$obstacle xMin] < [$box xMax]} {
-                lappend taken [list [$obstacle xMin] [$obstacle xMax]]
+            lassign $obstacle x1 y1 x2 y2
+            if {$y2 > [$box yMin] && $y1 < [$box yMax] && $x2 > [$box xMin] && $x1 < [$box xMax]} {
+                lappend taken [list $x1 $x2]
             }
         }
         lappend indexed [list $row $box $taken]
@@ -128,10 +135,11 @@ proc add_spare_cluster {rows_name cluster kinds x y clock_net} {
 
 # The grid: pitch at most pitch_x by pitch_y microns over the rows' extent, a cluster at the
 # middle of each cell of it. A point on no row (a macro or its halo) or inside a placement
-# blockage gets no cluster. The ring spare stands at the middle of the ring node's registers.
-proc add_spare_cells {pitch_x pitch_y clock ring_clock ring_pattern} {
+# blockage gets no cluster; one inside a box kept clear takes the nearest free sites outside it.
+# The ring spare stands at the middle of the ring node's registers.
+proc add_spare_cells {pitch_x pitch_y clock ring_clock ring_pattern {keep_clear {}}} {
     set block [ord::get_db_block]
-    set rows [spare_row_obstacles]
+    set rows [spare_row_obstacles $keep_clear]
 
     # Grid over the rows
     set low_x {}
