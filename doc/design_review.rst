@@ -7,8 +7,8 @@ through it: area and pin counts against the floorplan, timing budgets across the
 partition boundary, clocks, resets and the design's own hazards. Each row below
 is a case that held, with its fix as it now stands in *Nordend-RFC
 specification* and the run or check that covers it. Rows R1 to R13 come from the
-first review of the plan and rows S1 to S5 from a second one. Bench runs are
-named by their ``+test`` name.
+first review of the plan, rows S1 to S5 from a second one and rows T1 to T4 from
+the review of release 1.1's plan. Bench runs are named by their ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,53 @@ named by their ``+test`` name.
      - ``workload`` (four ports on distinct banks sending full words),
        ``packer`` (pairing limit at five timeouts on every bank)
 
-Where a row names the final netlist, flat timing or a signed-off figure, that run
-is part of the full sign-off and has not been made yet. The bench runs named
-above pass on the RTL.
+   * - T1
+     - The keep-out opened in the top's abstract was still useless to the chip.
+       The kit's technology view has no OVERLAP layer, so the unit's footprint
+       stays a full rectangle, and with M1 to M5 closed up to the square and M6
+       to M9 used by the top, no monitor wire or supply could leave the square.
+     - serious
+     - The top keeps a lane free of its own shapes: 40 M4 tracks east from the
+       square to the channel between columns 1 and 2, then 40 M5 tracks north to
+       the die edge. The hand-off abstract leaves the square and the lane open,
+       and the integration notes give the lane as the unit's offer and say how
+       the chip places the monitor.
+     - hand-off LEF check (square and lane open), routed floorplan check (no
+       top shape in the lane, its blockages present), band demand at the lane's
+       cut
+   * - T2
+     - An abstract that opened each pin with a one-track slot failed twice: a
+       pin ending at the obstruction behind it read as an end-of-line fault, and
+       most gaps between pins are two tracks wide, so the slots left nothing
+       between neighbours and disagreed with the partition's own wires.
+     - serious
+     - Each pin runs one database unit under the obstruction behind it. The
+       opening beside a pin is the layer's spacing to a wide shape (18 nm on M3,
+       72 nm on M5, whose spacing table asks that much beside any shape over
+       24 nm wide), and another net's metal in it stays obstructed as drawn. The
+       top reaches a pin on its own track from outside the edge.
+     - router report of the first global and detailed route (route_top_33 with
+       24 nm on M5: 5,084 faults; route_top_34: none); routed floorplan check
+       on top shapes inside outlines (15,131 on route_top_32, none now)
+   * - T3
+     - The planned spare flops did not fit the design: the kit's only reset flop
+       is asynchronous while every register resets synchronously, a plain flop
+       present at scan insertion becomes a scan flop, and many flops run on
+       ``ring_clk``.
+     - moderate
+     - Plain ``DFFHQN`` spares with a spare NAND2 or AND2 for the synchronous
+       reset, added after scan stitching and outside the chains, a ``ring_clk``
+       spare flop beside each ring node, and AO22 with an inverter as the mux.
+     - equivalence and the sign-off command's equiv with the spares in, the scan
+       shift check, and ``make spare-trial`` (a metal-only change on a copy of
+       each level)
+   * - T4
+     - A spare set of 1 % of cells would take the partition's last utilization
+       point, leaving almost nothing for the hold repair.
+     - moderate
+     - The partition's set is sized from the headroom: 24 clusters and the ring
+       flop, 34.3 um2, with the hold repair's 13 buffers (0.95 um2) counted in.
+     - utilization in the floorplan check (62.5 % routed)
+
+Where a row names the final netlist, flat timing or a signed-off figure, the
+run is named in the README and in the run records.

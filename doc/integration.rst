@@ -410,7 +410,11 @@ every file.
    * - ``LEVEL.gds``
      - layout, the top's with the eight partitions merged in
    * - ``LEVEL.lef``
-     - abstract, the top's with its M9 straps as VDD and VSS pins
+     - abstract. The partition's is obstructed over its whole outline on M1 to
+       M6 and V1 to V5, except each signal pin and the layer's spacing to a
+       wide shape beside it (18 nm on M3, 72 nm on M5), and its M6 supply
+       straps. The top's has its M9 straps as VDD and VSS pins and leaves the
+       monitor's square and lane open
    * - ``LEVEL.v``
      - netlist without fill, tap and decap cells
    * - ``LEVEL.physical.v``
