@@ -162,17 +162,18 @@ odb::dbBlockage_destroy $handshake_field
 
 # SPARE CELLS
 # They are placed while the edge buffers are still firm, so that none lands on their rows. The
-# strips of AXI and writeback port registers take no cluster: their port paths have the least
-# slack, and with clusters among the AXI port registers the read address ready input missed setup
-# by 31 ps, against +3.4 ps without spares.
-set port_strips {}
+# strips of port registers and the band stages along the partitions take no cluster, since they
+# hold the port and partition budget paths. With clusters among the AXI port registers the read
+# address ready input missed setup by 31 ps (+3.4 ps without spares), and moved just out of that
+# strip into the stages of banks 3 and 5, the band's demand at channel 1 rose to 70.2 %.
+set dense_regions {}
 foreach region [$block getRegions] {
-    if {[$region getName] ni {axi_ports writeback_ports}} continue
-    foreach box [$region getBoundaries] { lappend port_strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    if {![regexp {^(axi_ports|writeback_ports|band_[0-7])$} [$region getName]]} continue
+    foreach box [$region getBoundaries] { lappend dense_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
-if {[llength $port_strips] != 2} { error "spares: [llength $port_strips] port register strips found, 2 expected" }
+if {[llength $dense_regions] != 10} { error "spares: [llength $dense_regions] port and stage regions found, 10 expected" }
 remove_placement_regions
-add_spare_cells 33.0 33.0 clk ring_clk u_ring_node.* $port_strips
+add_spare_cells 33.0 33.0 clk ring_clk u_ring_node.* $dense_regions
 
 foreach inst [$block getInsts] {
     if {[is_port_buffer $inst] && [$inst getPlacementStatus] eq "FIRM"} {
