@@ -23,6 +23,8 @@ STYLES = {
     "pin_fill": ("fill", "#1f6fc0", "#1f6fc0", 0),
     "pin_drain": ("drain", "#d0408a", "#d0408a", 0),
     "pin_other": ("ring, scan, clock, control", "#333333", "#333333", 0),
+    "spare": ("spare cell cluster", "#111111", "#111111", 0),
+    "lane": ("monitor lane (M4, M5)", "#f2a900", "#f2a900", 0),
     "keepout": ("monitor keep-out", "#d62728", "#d62728", 5),
     "halo": ("keep-out halo", "#ffffff", "#d62728", 1),
     "sram": (f"SRAM {SRAM}", "#8792a8", "#2d3a52", 0),
@@ -254,6 +256,17 @@ def main():
             cells.append(box)
     picture.density(cells)
 
+    # SPARE CLUSTERS
+    # A cluster is a few microns of one row, too small to see, so it is drawn as a 4 um square.
+    clusters = {}
+    for name, master, kind, box, where in components(layout, macros):
+        if name.startswith("spare_"):
+            cluster = name.split("_")[1]
+            clusters[cluster] = clusters.get(cluster, db.DBox()) + box
+    for box in clusters.values():
+        centre = box.center()
+        picture.box("spare", db.DBox(centre.x - 2, centre.y - 2, centre.x + 2, centre.y + 2))
+
     # KEEP-OUT
     halos = [rectangle(words, units) for words in layout["BLOCKAGES"] if words[1] == "PLACEMENT"]
     for halo in halos:
@@ -261,6 +274,11 @@ def main():
         for words in layout["BLOCKAGES"]:
             if words[1] == "LAYER" and rectangle(words, units).inside(halo):
                 picture.box("keepout", rectangle(words, units))
+
+    # MONITOR LANE
+    for words in layout["BLOCKAGES"]:
+        if words[1] == "LAYER" and words[2] in ("M4", "M5") and not any(rectangle(words, units).inside(halo) for halo in halos):
+            picture.box("lane", rectangle(words, units))
 
     picture.pins(layout["PINS"], units)
     for group in ["sram", "cells", "pin"] + (["partition"] if partition else []):
