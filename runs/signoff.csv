@@ -18,16 +18,16 @@ nordend_rfc,wire_length_um,2.16729e+06
 rfc_bank,bench_coding_error_per_block,5404
 rfc_bank,bench_encoded_blocks_per_kcycle,4000
 rfc_bank,bench_fetch_words_per_kcycle,8000
-rfc_bank,cell_area_um2,6469.16
+rfc_bank,cell_area_um2,6423.25
 rfc_bank,core_area_um2,16798.5
 rfc_bank,die_area_um2,16798.5
 rfc_bank,excepted_endpoints,276
 rfc_bank,exceptions,14
-rfc_bank,hold_slack_ns,0.001425
+rfc_bank,hold_slack_ns,0.006396
 rfc_bank,max_delays_ns,17.3406
 rfc_bank,period_ns,0.6734
-rfc_bank,power_mw,34.4955
-rfc_bank,setup_slack_ns,0.007277
+rfc_bank,power_mw,34.8924
+rfc_bank,setup_slack_ns,0.007208
 rfc_bank,synth_cells,30298
 rfc_bank,timed_endpoints,32938
-rfc_bank,wire_length_um,334617
+rfc_bank,wire_length_um,334892
