@@ -335,12 +335,14 @@ net of a cluster is ``spare_<cluster>_low``. The partition has clusters 0 to 23
 and the top clusters 0 to 58, so ``u_bank3/spare_7_ao22_0`` and
 ``spare_7_ao22_0`` are different cells.
 
-The spares are fixed at placement and kept out of every repair. Gates, tie
-cells and tie nets are dont_touch from placement on, and the flops from the end
-of clock tree synthesis. Placement lists every spare with its cell, origin and
-orientation in ``build/LEVEL/place.spares.rpt``, and the clock tree stage fails
-if one has moved or changed. A spare that a change has used keeps its place and
-cell, so the list stays valid after the change.
+The spares are fixed at placement and kept out of every repair. Gates, tie cells
+and tie nets are dont_touch from placement on, and the flops from the end of
+clock tree synthesis. Placement lists every spare with its cell, origin (in
+database units, 1,000 to the um) and orientation in
+``build/LEVEL/place.spares.rpt``, which the hand-off carries as
+``LEVEL.spares.txt``, and every later stage fails if one has moved or changed. A
+spare that a change has used keeps its place and cell, so the list stays valid
+after the change.
 
 Using a gate
 ------------
@@ -426,6 +428,9 @@ every file.
      - parasitics at each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode as read on the routed layout
+   * - ``LEVEL.spares.txt``
+     - every spare cell with its cell, origin in database units and
+       orientation, as placed
 
 * The SRAM macros are empty cells in the GDS, because the kit gives an abstract
   only.

@@ -12,7 +12,7 @@ HANDOFF_MODES := func shift
 
 # $(call handoff_files,LEVEL): every file of a level's hand-off
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .physical.v $(HANDOFF_CORNERS:%=_%.lib) \
-	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc))
+	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) .spares.txt)
 HANDOFF_BANK_FILES := $(call handoff_files,rfc_bank)
 HANDOFF_TOP_FILES := $(call handoff_files,nordend_rfc)
 
@@ -42,6 +42,8 @@ $(HANDOFF_BANK)/rfc_bank.gds: $(BANK_DIR)/final.gds
 	$(handoff_copy)
 $(HANDOFF_BANK)/rfc_bank.v: $(BANK_DIR)/final.v
 	$(handoff_copy)
+$(HANDOFF_BANK)/rfc_bank.spares.txt: $(BANK_DIR)/place.spares.rpt
+	$(handoff_copy)
 $(HANDOFF_BANK)/rfc_bank_%.lib: $(BANK_FINAL)/rfc_bank_%.lib
 	$(handoff_copy)
 $(HANDOFF_BANK)/rfc_bank_%.spef: $(BANK_FINAL)/rfc_bank_%.lib
@@ -66,6 +68,8 @@ HANDOFF_BANK_VIEWS := $(HANDOFF_CORNERS:%=$(BANK_FINAL)/rfc_bank_%.lib)
 $(HANDOFF_TOP)/nordend_rfc.gds: $(TOP_DIR)/final.gds
 	$(handoff_copy)
 $(HANDOFF_TOP)/nordend_rfc.v: $(TOP_DIR)/final.v
+	$(handoff_copy)
+$(HANDOFF_TOP)/nordend_rfc.spares.txt: $(TOP_DIR)/place.spares.rpt
 	$(handoff_copy)
 
 # The abstract must leave open the monitor's square on M1 to M5 and the lane that the unit offers
