@@ -92,6 +92,16 @@ top_bench_3          a932408+  nordend_rfc  bench            --        --       
 top_bench_4          a932408+  nordend_rfc  bench            --        --        --         --        --      --
 top_mutants_2        a932408+  nordend_rfc  mutants          --        --        --         --        --      --
 bank_mutants_2       a932408+  rfc_bank     mutants          --        --        --         --        --      --
+route_top_33         a932408+  nordend_rfc  detailed route   --        --        --         0         5,084   --
+route_top_34         d2c7407+  nordend_rfc  routed, ECO      +12.9     0         +7.4       0         0       --
+hold_1               a932408+  rfc_bank     sign-off timing  +7.3      0         +5.8       --        --      6,470
+route_4              f9ee16f   rfc_bank     routed           +0.0      0         +7.1       0         0       6,482
+bank_timing_2        f9ee16f   rfc_bank     sign-off timing  +7.2      0         +6.4       --        --      --
+route_top_35         44a3af5+  nordend_rfc  routed, ECO      -31.1     --        +7.1       0         0       --
+spare_exp_1          340c7e2+  nordend_rfc  routed, ECO      +2.7      0         +7.9       0         0       --
+route_top_36         dc957c8   nordend_rfc  routed, ECO      +10.1     0         +7.9       0         0       --
+route_top_37         44adcef   nordend_rfc  routed, ECO      +10.3     0         +7.5       0         0       --
+bank_full_6          ca59dc2   rfc_bank     full sign-off    +7.2      0         +6.4       --        0       6,423
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -121,8 +131,11 @@ wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 ``bank_release_2``, ``top_full_5`` and ``top_release_1``), *Release 1.0*
 (``bank_full_5`` to ``top_release_2``, on a clean clone), *Surviving mutants
 and the bench* (``mutants_1``, ``top_bench_1``, ``top_mutants_1`` and
-``bank_mutants_1``) and *Bench run time* (``bench_time_1``, ``top_bench_2`` to
-``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``). ``handoff_1`` to
+``bank_mutants_1``), *Bench run time* (``bench_time_1``, ``top_bench_2`` to
+``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``) and *Release 1.1
+layout: closed abstract, monitor lane, spares and partition hold*
+(``route_top_33`` to ``route_top_37``, ``spare_exp_1``, ``hold_1``, ``route_4``,
+``bank_timing_2``, ``bank_full_6`` and ``top_partial_1``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;
