@@ -138,7 +138,7 @@ $(TOP_DIR)/synth/nordend_rfc.v: $(TOP_DIR)/synth.fingerprint
 	$(call synthesize,nordend_rfc,$(TOP_DIR)/synth,constraints/nordend_rfc.func.sdc,rfc_bank,$(BANK_VIEWS),$(BANK_ABSTRACT),$(RTL_FILES))
 
 $(TOP_DIR)/floorplan.fingerprint: $(TOP_DIR)/synth/nordend_rfc.v constraints/nordend_rfc.func.sdc \
-		flow/nordend_rfc.floorplan.tcl flow/tracks.tcl $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
+		flow/nordend_rfc.floorplan.tcl flow/nordend_rfc.pins.csv $(LAYOUT_COMMON) $(BANK_VIEWS) $(BANK_ABSTRACT) FORCE
 	$(call fingerprint,$(PLATFORM_DIR))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.fingerprint
 	$(call layout,flow/nordend_rfc.floorplan.tcl,$(TOP_DIR),floorplan,NETLIST=$(TOP_DIR)/synth/nordend_rfc.v $(TOP_BLOCKS))

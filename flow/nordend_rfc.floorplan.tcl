@@ -1,7 +1,6 @@
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/regions.tcl
-source flow/tracks.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_verilog $::env(NETLIST)
@@ -157,138 +156,37 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # PINS
-# Fetch ports on the west and writeback ports on the east, both within the band's span, with
-# each fetch port's data bits together; AXI on the north, and ring, scan, clocks and resets on the
-# south, where the wires cross the partitions on M7.
-set band_bottom [expr {$margin + $partition_height + 1.0}]
-set band_top [expr {$upper_y - 1.0}]
+# The chip keeps release 1.0's pins, so each signal pin is placed exactly where release 1.0 put it,
+# shape and all, from the table that scripts/released_pins.py wrote from that layout. Derived
+# again from the grid's free tracks, 624 AXI pins moved by up to 0.38 um once the monitor lane
+# was in the floorplan. The table's own order and derivation are in the integration notes and
+# the pin order tables.
+set pin_table [open flow/nordend_rfc.pins.csv]
+set placed_pins 0
+foreach line [split [read $pin_table] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of the table is no port of the design" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    incr placed_pins
+}
+close $pin_table
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "pins: [llength $unplaced] signal ports are not in the table, first [lindex $unplaced 0]" }
+puts "pins: $placed_pins placed from flow/nordend_rfc.pins.csv"
 
-# The handshake pins of all fetch ports stand together at the middle of the west edge, next to
-# the request registers and arbiters, since fetch_ready is combinational from them.
-set handshake_middle [expr {($band_bottom + $band_top) / 2}]
-set handshake_span 4.0
-set handshake_ports {}
-for {set port 0} {$port < 8} {incr port} { lappend handshake_ports "fetch_valid\[$port\]" "fetch_ready\[$port\]" }
-set_io_pin_constraint -pin_names $handshake_ports \
-    -region left:[expr {$handshake_middle - $handshake_span}]-[expr {$handshake_middle + $handshake_span}]
-
-# Grouped by place_pins, the fetch ports' data pins took every M4 track of 139 um and left M6
-# empty, and the router could not leave that wall. They are placed here instead, port by port
-# from the south, on every second track or so of M4 and M6 over the whole span outside the
-# handshake window, and clear of the M6 supply straps.
-set fetch_pins {}
-for {set port 0} {$port < 8} {incr port} {
-    lappend fetch_pins "fetch_rvalid\[$port\]"
-    for {set bit [expr {40 * $port}]} {$bit < 40 * $port + 40} {incr bit} { lappend fetch_pins "fetch_req\[$bit\]" }
-    for {set bit [expr {320 * $port}]} {$bit < 320 * $port + 320} {incr bit} { lappend fetch_pins "fetch_rdata\[$bit\]" }
-}
-set handshake_low [expr {$handshake_middle - $handshake_span - 0.2}]
-set handshake_high [expr {$handshake_middle + $handshake_span + 0.2}]
-
-# Free M4 and M6 tracks along the west or east edge within the band's span, outside a window
-# and clear of the M6 supply straps, from south to north.
-set strap_clearance 0.12
-proc edge_pin_slots {side skip_low skip_high} {
-    global block band_bottom band_top strap_clearance
-    set edge_x [ord::dbu_to_microns [expr {$side eq "west" ? 0 : [[$block getDieArea] xMax]}]]
-    set straps {}
-    foreach box [supply_wires M6] {
-        lassign $box x_min y_min x_max y_max
-        if {$x_min <= $edge_x && $x_max >= $edge_x} { lappend straps [list $y_min $y_max] }
-    }
-    set slots {}
-    foreach {layer offset pitch spans} [list M4 0.012 0.048 {} M6 0.016 0.064 $straps] {
-        foreach y [free_tracks $offset $pitch $band_bottom $band_top $spans $strap_clearance] {
-            if {$y <= $skip_low || $y >= $skip_high} { lappend slots [list [format %.3f $y] $layer] }
-        }
-    }
-    return [lsort -real -index 0 $slots]
-}
-set slots [edge_pin_slots west $handshake_low $handshake_high]
-set slot_step [expr {double([llength $slots]) / [llength $fetch_pins]}]
-puts [format "fetch pins: %d on %d free M4 and M6 tracks, one in %.2f" [llength $fetch_pins] [llength $slots] $slot_step]
-set index 0
-foreach name $fetch_pins {
-    lassign [lindex $slots [expr {int($index * $slot_step)}]] y layer
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
-    incr index
-}
-
-# The writeback pins stand the same way on the east edge, port by port from the south, each
-# port's handshake pins ahead of its data. Left to the pin placer, all 712 stood within 70 um
-# of the band's middle, one on every third track, and the router left shorts among them and
-# the writeback registers there (run route_top_16).
-set writeback_pins {}
-for {set port 0} {$port < 4} {incr port} {
-    lappend writeback_pins "wb_valid\[$port\]" "wb_ready\[$port\]"
-    for {set bit [expr {176 * $port}]} {$bit < 176 * $port + 176} {incr bit} { lappend writeback_pins "wb_data\[$bit\]" }
-}
-set east_slots [edge_pin_slots east 0 0]
-set east_step [expr {double([llength $east_slots]) / [llength $writeback_pins]}]
-puts [format "writeback pins: %d on %d free M4 and M6 tracks, one in %.2f" [llength $writeback_pins] [llength $east_slots] $east_step]
-set index 0
-foreach name $writeback_pins {
-    lassign [lindex $east_slots [expr {int(($index + 0.5) * $east_step)}]] y layer
-    place_pin -pin_name $name -layer $layer -location [list $die_width $y] -force_to_die_boundary
-    incr index
-}
-set north_ports {}
-set south_ports {}
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] ne "SIGNAL"} continue
-    if {[string match axi_* $name]} { lappend north_ports $name }
-    if {[regexp {^(ring_|scan_|clk$|rst_n$)} $name]} { lappend south_ports $name }
-}
-
-# The AXI pins stand over the second and third columns, west of and over the fill, drain and AXI
-# logic, so that their wires come straight down on M7 to the port registers below them. Packed
-# on neighbouring tracks over the third column alone, a wire's coupling to both neighbours doubled
-# its capacitance (26 fF alone, 56 fF between two), and the ports' specified driver then missed
-# the slew limit and the cycle. Here each pin takes a free M7 track clear of the straps, about one
-# in four, in channel order: read data with the read handshake in its middle, the read address,
-# the response, and the write address and data with each ready pin in the middle of the data it
-# loads.
+# The fill, drain merge and AXI writer stand over the third column, and the AXI pins over the
+# second and third.
 set memory_west [expr {$margin + 2 * $column_pitch - $channel / 2}]
 set memory_east [expr {$memory_west + $column_pitch}]
 set axi_west [expr {$margin + $column_pitch - $channel / 2}]
-proc bus {name width {first 0}} {
-    set names {}
-    for {set bit $first} {$bit < $first + $width} {incr bit} { lappend names "$name\[$bit\]" }
-    return $names
-}
-set axi_pins [concat [bus axi_rdata 128] axi_rvalid axi_rready [bus axi_rresp 2] axi_rlast [bus axi_rdata 128 128] \
-    axi_arvalid axi_arready [bus axi_araddr 40] [bus axi_arlen 8] [bus axi_arsize 3] [bus axi_arburst 2] \
-    [bus axi_arcache 4] [bus axi_arprot 3] axi_bvalid axi_bready [bus axi_bresp 2] \
-    [bus axi_awaddr 20] axi_awvalid axi_awready [bus axi_awaddr 20 20] [bus axi_awlen 8] [bus axi_awsize 3] \
-    [bus axi_awburst 2] [bus axi_awcache 4] [bus axi_awprot 3] \
-    [bus axi_wdata 128] [bus axi_wstrb 16] axi_wvalid axi_wready axi_wlast [bus axi_wstrb 16 16] [bus axi_wdata 128 128]]
-if {[lsort $axi_pins] ne [lsort [lmap name $north_ports { string map {\\ {}} $name }]]} {
-    error "AXI pins: the list of [llength $axi_pins] names differs from the [llength $north_ports] AXI ports"
-}
-# The M7 straps end 3 um short of the north edge, under the pins' wires on their way down.
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set vertical_straps {}
-foreach box [supply_wires M7] {
-    lassign $box x_min y_min x_max y_max
-    if {$y_max >= $die_top - 10.0} { lappend vertical_straps [list $x_min $x_max] }
-}
-set axi_slots [lmap x [free_tracks 0.016 0.064 $axi_west $memory_east $vertical_straps $strap_clearance] { format %.3f $x }]
-set slot_step [expr {double([llength $axi_slots]) / [llength $axi_pins]}]
-puts [format "AXI pins: %d on %d free M7 tracks, one in %.2f" [llength $axi_pins] [llength $axi_slots] $slot_step]
-set index 0
-foreach name $axi_pins {
-    set x [lindex $axi_slots [expr {int(($index + 0.5) * $slot_step)}]]
-    place_pin -pin_name $name -layer M7 -location [list $x $die_height] -force_to_die_boundary
-    incr index
-}
-
-# The clock port stands in the middle of the south edge, below the channel between the second and
-# third columns, so that the clock tree and the partitions' branch start from the die's centre line.
-set clock_x [expr {$margin + 2 * $column_pitch - $channel / 2}]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$clock_x - 2.0}]-[expr {$clock_x + 2.0}]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south_ports clk] -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers M7 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops scan_en
