@@ -748,18 +748,21 @@ use a pitch of at most 20.6 um, which gives 4 by 10 points (20.52 x 20.47 um).
 Sixteen fall on the macros, which leaves two columns of 8 in the logic column and
 4 columns of 2 in the strip along the band edge. The band has room for more, and
 its pitch is at most 33 um, which gives 12 by 5 points over its rows
-(30.64 x 31.97 um). One point falls in the keep-out.
+(30.64 x 31.97 um). One point falls in the keep-out. The strips of port
+registers and the band stages along the partitions hold the port and partition
+budget paths and take no cluster, so a point inside one takes the nearest free
+sites outside it.
 
 ============  ========  ===========  =====  ==========  ================
 Level         Grid      Clusters     Cells  Area (um2)  Farthest cell
 ============  ========  ===========  =====  ==========  ================
 rfc_bank      4 x 10    24 + ring    290    34.28       22.6 um
-nordend_rfc   12 x 5    59 + ring    710    83.78       31.3 um
+nordend_rfc   12 x 5    59 + ring    710    83.78       40.2 um
 ============  ========  ===========  =====  ==========  ================
 
 The farthest cell is measured on the placed layout, from a cell to the middle
 of its nearest cluster. A change at that distance costs about 2 x 45 ps in the
-partition and 2 x 55 ps at the top, against 2 x 75 ps at the full reach.
+partition and 2 x 64 ps at the top, against 2 x 75 ps at the full reach.
 
 We expected the partition at about 63.3 % with the spares, before the hold
 repair. The routed partition came out at 62.5 % (6,479 um2), since the repairs

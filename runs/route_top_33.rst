@@ -1,8 +1,8 @@
 Release 1.1 layout: closed abstract, monitor lane, spares and partition hold
 ============================================================================
 
-Runs ``route_top_33`` to ``route_top_37``, ``spare_exp_1``, ``hold_1``,
-``route_4``, ``bank_timing_2`` and ``bank_full_6``, each in the project's build
+Runs ``route_top_33`` to ``route_top_38``, ``spare_exp_1``, ``hold_1``,
+``route_4``, ``bank_timing_2``, ``bank_full_6`` and the own checks, each in the project's build
 at 6 or 8 threads. The RTL is unchanged since release 1.0. Setup is at SS and
 hold at FF, in ps, from the flow's final reports on the sign-off extraction and
 OpenROAD's timer unless a run of the sign-off command is named.
@@ -108,18 +108,63 @@ spare_exp_1     +2.7      +7.9    --                         ``axi_wready``
 route_top_36    +10.1     +7.9    70.2 % placed (fails)      ``axi_wready``
 route_top_37    +10.3     +7.5    69.8 % placed, 70.9 %      ``axi_wready``
                                   routed (fails)
+route_top_38    +7.1      +7.4    69.3 % placed              ``axi_arready``
 ==============  ========  ======  =========================  =======================
+
+Pins
+----
+
+``make pin-order`` on ``route_top_37`` rewrote 672 rows of the top's pin order
+table. The floorplan derived the pins again each run from the grid's free
+tracks and the pin placer: with the monitor lane in the floorplan the grid left
+six fewer free M7 tracks at the north edge, so 624 AXI pins moved by up to
+0.38 um, and the pin placer put 48 handshake and south pins afresh. The chip
+keeps release 1.0's pins, so the floorplan now places each signal pin, shape and
+all, from a table that ``scripts/released_pins.py`` wrote from the routed top
+of ``route_top_28``, whose pins release 1.0 kept (commit ``99118a0``). The placed
+floorplan's pin order table equals release 1.0's. ``route_top_38`` is the
+layout of this revision: setup +7.1 ps at SS (``axi_arready``), hold +7.4 ps at
+FF, no router violation, and 69.3 % demand at channel 1 on the placed top.
+
+Own checks
+----------
+
+On ``route_4`` and ``route_top_38``, each at commit ``99118a0``:
+
+* stage checks: placement and routed slack met, no router violation at either
+  level;
+* routed floorplan check: no top shape inside a partition outline off its pin,
+  none in the monitor lane, the lane's blockages present, SLVT 9.4 % of the
+  top's cells; band demand fails at channel 1 (below);
+* flat timing (``flat_8``): setup +7.0 ps at SS (an input path), hold +7.1 ps
+  at FF, both modes, every partition copy meeting at its boundary (in +76.9 to
+  +143.4 ps, out +91.9 to +152.5 ps at SS; +15.4 ps or more at FF);
+* four-state reset check on RTL, synthesis and final netlists, scan shift on
+  5 of 5 chains at each level, and equivalence of both routed netlists and the
+  top's synthesis: all pass;
+* the bench on both final netlists (``gatesim_final_6``): 12 cycles on 64 of 64
+  port-bank pairs, 8000 fetch words and 4000 blocks per 1000 cycles;
+* ``make spare-trial`` (``spare_trial_2``): no instance moved, changed or
+  added, no router violation, no changed path negative, both patched netlists
+  equivalent to the RTL.
+
+On ``route_top_37`` the same checks gave the same verdicts (``flat_7``: +7.1 and
++7.1 ps; ``gatesim_final_5``; ``spare_trial_1``), and ``top_partial_1`` passed
+its first ten checks before it was stopped for the pin fix.
 
 Not met
 -------
 
-* Band demand at channel 1 on the routed top of ``route_top_37`` reads 3,699
-  nets over 5,216 tracks, 70.9 % against the 70 % limit, so the routed
-  floorplan check fails. The placed top reads 69.8 %. Against ``route_top_28``
-  (3,618 on the routed top), the clock tree adds about the same number of
-  crossing nets, and the signal nets about 80 more; the cut lies on the memory
-  hub's west edge. Global and detailed routing have no overflow and no
-  violation there.
+* Band demand at channel 1 on the routed top reads 70.5 % in ``route_top_38``
+  (3,676 nets over 5,216 tracks) and 70.9 % in ``route_top_37``, against the
+  specification's 70 %, so the routed floorplan check fails; the placed tops
+  read 69.3 % and 69.8 %. Without top spares (``spare_exp_1``) the routed top
+  read 71.5 % (3,727 nets), and ``route_top_34``, on release 1.0's partition,
+  69.4 %, so the spares are not the cause: the count moves by some 100 nets with
+  the partition's views and the placement. Against ``route_top_28`` (3,618 on
+  the routed top) the clock tree adds about the same number of crossing nets.
+  The cut lies on the memory hub's west edge. Global and detailed routing show
+  no overflow and no violation there.
 * The full sign-off command was not run on the top in this revision: the
   clocks, timing audit, DRC and mutant checks were left out of the top's run
   for time (``top_partial_1``).

@@ -102,6 +102,17 @@ spare_exp_1          340c7e2+  nordend_rfc  routed, ECO      +2.7      0        
 route_top_36         dc957c8   nordend_rfc  routed, ECO      +10.1     0         +7.9       0         0       --
 route_top_37         44adcef   nordend_rfc  routed, ECO      +10.3     0         +7.5       0         0       --
 bank_full_6          ca59dc2   rfc_bank     full sign-off    +7.2      0         +6.4       --        0       6,423
+flat_7               44adcef   both, flat   func SS/FF       +7.1      0         +7.1       --        --      --
+gatesim_final_5      44adcef   both         bench, netlist   --        --        --         --        --      --
+spare_trial_1        44adcef   both         spare trial      --        --        --         --        0       --
+handoff_4            33807d4   both         hand-off views   --        --        --         --        --      --
+top_partial_1        44adcef   nordend_rfc  sign-off, part   --        --        --         --        --      --
+route_top_38         99118a0   nordend_rfc  routed, ECO      +7.1      0         +7.4       0         0       --
+flat_8               99118a0   both, flat   func SS/FF       +7.0      0         +7.1       --        --      --
+gatesim_final_6      99118a0   both         bench, netlist   --        --        --         --        --      --
+spare_trial_2        99118a0   both         spare trial      --        --        --         --        0       --
+handoff_5            99118a0+  both         hand-off views   --        --        --         --        --      --
+top_partial_2        99118a0+  nordend_rfc  sign-off, part   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -134,8 +145,10 @@ and the bench* (``mutants_1``, ``top_bench_1``, ``top_mutants_1`` and
 ``bank_mutants_1``), *Bench run time* (``bench_time_1``, ``top_bench_2`` to
 ``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``) and *Release 1.1
 layout: closed abstract, monitor lane, spares and partition hold*
-(``route_top_33`` to ``route_top_37``, ``spare_exp_1``, ``hold_1``, ``route_4``,
-``bank_timing_2``, ``bank_full_6`` and ``top_partial_1``). ``handoff_1`` to
+(``route_top_33`` to ``route_top_38``, ``spare_exp_1``, ``hold_1``, ``route_4``,
+``bank_timing_2``, ``bank_full_6``, ``flat_7``, ``flat_8``, ``gatesim_final_5``,
+``gatesim_final_6``, ``spare_trial_1``, ``spare_trial_2``, ``handoff_4``,
+``handoff_5``, ``top_partial_1`` and ``top_partial_2``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;

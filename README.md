@@ -8,7 +8,7 @@ blocks from four writeback ports on their way to memory through one 256-bit AXI4
 manager. It is built in ASAP7 at 1.485 GHz as eight copies of the hardened bank
 partition `rfc_bank` around the top `nordend_rfc`.
 
-![The top as routed in run route_top_32: partitions with their SRAMs, the monitor keep-out with its halo, the band's cell density and the pins of each side](runs/nordend_rfc_route_32.png)
+![The top as routed in run route_top_38: partitions with their SRAMs, the monitor keep-out with its halo and lane, the spare cell clusters, the band's cell density and the pins of each side](runs/nordend_rfc_route_38.png)
 
 ## Targets and results
 
@@ -59,6 +59,44 @@ equivalence and gatesim_final_4); then `make release-bars` (bank_release_3 and
 top_release_2), the hand-off views (handoff_3) and the pin order tables. CI
 passed on the same commit.
 
+## Release 1.1 in progress
+
+Release 1.1 is the next layout revision of both levels, with the RTL and the
+top's outline and pins unchanged. Its layout is built from commit 99118a0
+(partition route_4, top route_top_38, record *Release 1.1 layout* in `runs/`).
+It is not yet released: `make signoff` has not run on a clean clone, the top
+has not had a full run of the sign-off command, and the release bars have not
+run. What changed against release 1.0:
+
+- The partition's abstract (also its hand-off LEF) is closed over the whole
+  outline on M1 to M6 and V1 to V5, except each signal pin with the layer's
+  spacing to a wide shape beside it (18 nm on M3, 72 nm on M5) and the supply
+  straps. The top reaches each pin on its own track from outside the edge.
+- The top keeps a lane for the monitor's wires free of its own shapes: 40 M4
+  tracks from the square to the channel between columns 1 and 2, then 40 M5
+  tracks to the north edge. The top's hand-off abstract leaves the square and
+  the lane open; the integration notes give the lane and say how the chip
+  places the monitor.
+- Both levels carry spare cells for metal-only changes, on a grid set by reach
+  (specification, section Spare cells; integration notes, section Spare cells).
+  `make spare-trial` makes a metal-only change on a copy of each level.
+- The partition repairs hold again on its routed, extracted wires.
+
+| Figure | Release 1.0 | Release 1.1 layout | Run |
+|---|---|---|---|
+| Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +7.2 / +6.4 ps | bank_full_5; bank_full_6 (SIGNOFF PASS, 28 checks) |
+| Top setup at SS / hold at FF, flow's final report | +7.3 / +7.4 ps | +7.1 / +7.4 ps | route_top_32; route_top_38 |
+| Flat timing, setup at SS / hold at FF, every partition copy meeting | +8.4 / +4.3 ps | +7.0 / +7.1 ps | flat_6; flat_8 |
+| Partition placed cells, cell area (sign-off command) | 39,828, 6,469 um2 | 39,165, 6,423 um2 | bank_full_5; bank_full_6 |
+| Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_4; route_top_38 |
+| Partition utilization (own measure) | 63.0 % | 62.5 % | route_3; route_4 |
+| SLVT share: partition, top | 19.3 %, 9.9 % | 18.3 %, 9.4 % | route_3, route_top_32; route_4, route_top_38 |
+| Partition power on the workload at TT | 34.5 mW | 34.9 mW | bank_full_5; bank_full_6 |
+| Top shapes inside partition outlines off their pins | 15,131 | 0 | route_top_32; route_top_38 |
+| Top shapes in the monitor lane | no lane | 0 | route_top_38 |
+| Top pins against release 1.0's pin order table | -- | equal | route_top_38 |
+| Band demand at channel 1, placed / routed | 69 % routed | 69.3 % / 70.5 % (limit 70 %) | route_top_32; route_top_38 |
+
 ## RTL freeze
 
 The RTL was frozen at commit acd979a. Since then it took two changes, each
@@ -85,21 +123,40 @@ the bench on the final netlists, CI, and the release itself: `make signoff`
 and the release bars on a clean clone, which rebuilt both levels byte for
 byte.
 
+Done for release 1.1 on the layout of commit 99118a0: the closed partition
+abstract and the routed floorplan check that counts top shapes inside the
+outlines, the monitor lane with the top's hand-off abstract open over the
+square and the lane, spare cells at both levels with the metal-only trial,
+partition hold at +6.4 ps, the bench's profile, and the four-state run of the
+packer run (it passes). Flat timing, the scan shift, the four-state reset check
+and equivalence pass on this layout (flat_7 and the own checks in the record
+*Release 1.1 layout*).
+
 Open:
 
-- Margin below the aim: hold in the partition +1.4 ps against 3 ps. Setup at
-  the top (+7.3 ps) rests on the wire lanes, which keep other wires at least
+- Release 1.1 is not cut. The layout of commit 99118a0 has passed the
+  sign-off command in full at the partition (bank_full_6) and in part at the
+  top (top_partial_2); the top's clocks, timing audit, DRC, routing, drop,
+  bench and mutant checks have not run on it, nor `make signoff` on a clean
+  clone and the release bars.
+- Band wire demand at channel 1 reads 70.5 % on the routed top of
+  route_top_38 against the specification's 70 % (69.3 % placed), so the
+  routed floorplan check, and with it `make signoff`, fails. The cut lies on
+  the memory hub's west edge; global and detailed routing show no overflow and
+  no violation there.
+- The bench's 11 runs take 36.5 to 38.4 s in the sign-off command, against its
+  40 s limit and the 30 s aimed for. 85 % of the simulated cycles wait on
+  register-ring packets at 250 MHz, one at a time, so the time falls much
+  further only with a faster ring clock in some runs or fewer register reads
+  (record *Bench run time*).
+- Setup at the top rests on the wire lanes, which keep other wires at least
   three tracks from the three AXI ready inputs over the partitions; the other
   AXI wires keep one free track on each side, and their slack still moves with
-  the router's choice of the tracks beyond.
-- The top's router may use free room within the outer micron of a partition,
-  which the rewritten abstract leaves open as in the real layout (1,395 top
-  nets reached more than 84 nm inside an outline in route_top_28). The merged
-  GDS passes DRC and LVS in the sign-off command, but the partition's timing
-  views do not see those wires beside its own.
-- The hand-off abstract of the top closes M1 to M5 over its whole outline,
-  the monitor keep-out included, so the chip must open that square itself (see
-  the integration notes).
+  the router's choice of the tracks beyond. The ready inputs also move with the
+  placement around their port registers (record *Release 1.1 layout*).
+- Release 1.0 itself keeps the weaknesses that release 1.1 answers: partition
+  hold +1.4 ps, the top's router in the partitions' outer micron, and the
+  top's hand-off abstract closed over the monitor's square.
 - A few partition registers meet the top's ports directly (the ring outputs of
   `u_bank7` and the scan inputs of `u_bank0`); flat timing and the sign-off
   command leave them out of the port budgets' reference.
@@ -110,11 +167,6 @@ Open:
   The other eleven show only after counts of 65,536 and more, only from a
   start state other than the mutant check's, or never under legal stimulus.
   The record *Surviving mutants and the bench* gives the reason for each.
-- The bench's 11 runs take 36.5 to 38.4 s in the sign-off command with the
-  machine's load average at 5 to 11, against its 40 s limit. 85 % of the
-  simulated cycles wait on register-ring packets at 250 MHz, one at a time,
-  so the time falls much further only with a faster ring clock in some runs or
-  fewer register reads (record *Bench run time*).
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
