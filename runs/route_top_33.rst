@@ -148,6 +148,13 @@ On ``route_4`` and ``route_top_38``, each at commit ``99118a0``:
   added, no router violation, no changed path negative, both patched netlists
   equivalent to the RTL.
 
+The sign-off command on ``route_top_38`` in part (``top_partial_2``): size,
+placement, structure, design, equiv, grid, macros, electrical, parasitics,
+slack, corners, lvs, power and levels pass (SIGNOFF PARTIAL, 14 passed), with
+setup +7.1 ps at SS, hold +7.4 ps at FF and 380.6 mW (estimate). Clocks, the
+timing audit (sdc, constrained, exceptions), DRC, routing, drop, bench,
+coverage, mutants, gatesim, rtl and crossings were left out for time.
+
 On ``route_top_37`` the same checks gave the same verdicts (``flat_7``: +7.1 and
 +7.1 ps; ``gatesim_final_5``; ``spare_trial_1``), and ``top_partial_1`` passed
 its first ten checks before it was stopped for the pin fix.
@@ -165,6 +172,5 @@ Not met
   the routed top) the clock tree adds about the same number of crossing nets.
   The cut lies on the memory hub's west edge. Global and detailed routing show
   no overflow and no violation there.
-* The full sign-off command was not run on the top in this revision: the
-  clocks, timing audit, DRC and mutant checks were left out of the top's run
-  for time (``top_partial_1``).
+* The full sign-off command has not run on the top in this revision (see
+  ``top_partial_2`` above).
