@@ -169,8 +169,10 @@ Not met
   read 71.5 % (3,727 nets), and ``route_top_34``, on release 1.0's partition,
   69.4 %, so the spares are not the cause: the count moves by some 100 nets with
   the partition's views and the placement. Against ``route_top_28`` (3,618 on
-  the routed top) the clock tree adds about the same number of crossing nets.
-  The cut lies on the memory hub's west edge. Global and detailed routing show
-  no overflow and no violation there.
+  the routed top), nets whose every cell is a repair or synthesis buffer or
+  gate with no module name cross the cut 1,600 times against 1,212, while the
+  band stages' own nets cross it less often (1,600 of 3,680 counted by the
+  nets' cell positions). The cut lies on the memory hub's west edge. Global
+  and detailed routing show no overflow and no violation there.
 * The full sign-off command has not run on the top in this revision (see
   ``top_partial_2`` above).
