@@ -190,8 +190,9 @@ Verilator, and closes on a count of passed and failed runs. Other targets:
 | `make scan-check`, `make reset-x-check` | the scan shift through every chain, and the four-state reset check |
 | `make gatesim-final` | the bench's latency and workload runs on both levels' final netlists, outside CI |
 | `make sim-all` | every bench run in Verilator and in the four-state simulator |
+| `make spare-trial` | a metal-only change with the spare cells on a copy of each routed level, its layout checks and equivalence proofs |
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with a manifest |
-| `make pin-order` | the pin order tables in `doc/` from the routed layouts |
+| `make pin-order` | the pin order tables in `doc/` from the routed layouts (the top's pins are placed from release 1.0's, in `flow/nordend_rfc.pins.csv`) |
 | `make pictures` | the layout pictures |
 | `make signoff` | the flow, then the sign-off command in full at each level and the project's own checks, outside CI |
 | `make release-bars` | the sign-off command with the release bars at each level, after `make signoff`, outside CI |
