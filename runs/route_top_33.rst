@@ -154,6 +154,10 @@ slack, corners, lvs, power and levels pass (SIGNOFF PARTIAL, 14 passed), with
 setup +7.1 ps at SS, hold +7.4 ps at FF and 380.6 mW (estimate). Clocks, the
 timing audit (sdc, constrained, exceptions), DRC, routing, drop, bench,
 coverage, mutants, gatesim, rtl and crossings were left out for time.
+``top_partial_3`` then ran ir, crossings, rtl, gatesim, bench and coverage, and
+all pass: static drop at the bumps 1.70 % on VDD and 1.43 % on VSS against 2 %.
+The top's clocks, timing audit, DRC, routing and mutant checks have not run on
+this layout.
 
 On ``route_top_37`` the same checks gave the same verdicts (``flat_7``: +7.1 and
 +7.1 ps; ``gatesim_final_5``; ``spare_trial_1``), and ``top_partial_1`` passed
@@ -175,4 +179,4 @@ Not met
   nets' cell positions). The cut lies on the memory hub's west edge. Global
   and detailed routing show no overflow and no violation there.
 * The full sign-off command has not run on the top in this revision (see
-  ``top_partial_2`` above).
+  ``top_partial_2`` and ``top_partial_3`` above).

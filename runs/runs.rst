@@ -113,6 +113,7 @@ gatesim_final_6      99118a0   both         bench, netlist   --        --       
 spare_trial_2        99118a0   both         spare trial      --        --        --         --        0       --
 handoff_5            99118a0+  both         hand-off views   --        --        --         --        --      --
 top_partial_2        99118a0+  nordend_rfc  sign-off, part   --        --        --         --        --      --
+top_partial_3        5a00c97   nordend_rfc  sign-off, part   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -148,7 +149,7 @@ layout: closed abstract, monitor lane, spares and partition hold*
 (``route_top_33`` to ``route_top_38``, ``spare_exp_1``, ``hold_1``, ``route_4``,
 ``bank_timing_2``, ``bank_full_6``, ``flat_7``, ``flat_8``, ``gatesim_final_5``,
 ``gatesim_final_6``, ``spare_trial_1``, ``spare_trial_2``, ``handoff_4``,
-``handoff_5``, ``top_partial_1`` and ``top_partial_2``). ``handoff_1`` to
+``handoff_5``, ``top_partial_1``, ``top_partial_2`` and ``top_partial_3``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;

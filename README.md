@@ -87,6 +87,7 @@ run. What changed against release 1.0:
 | Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +7.2 / +6.4 ps | bank_full_5; bank_full_6 (SIGNOFF PASS, 28 checks) |
 | Top setup at SS / hold at FF, flow's final report | +7.3 / +7.4 ps | +7.1 / +7.4 ps | route_top_32; route_top_38 |
 | Top in the sign-off command: setup at SS / hold at FF, power (estimate) | +7.3 / +7.4 ps, 380.0 mW | +7.1 / +7.4 ps, 380.6 mW | top_full_6; top_partial_2 (14 checks, all pass) |
+| Top static drop at the bumps, VDD / VSS (limit 2 %) | 1.66 / 1.46 % | 1.70 / 1.43 % | top_full_6; top_partial_3 |
 | Flat timing, setup at SS / hold at FF, every partition copy meeting | +8.4 / +4.3 ps | +7.0 / +7.1 ps | flat_6; flat_8 |
 | Partition placed cells, cell area (sign-off command) | 39,828, 6,469 um2 | 39,165, 6,423 um2 | bank_full_5; bank_full_6 |
 | Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_4; route_top_38 |
@@ -137,9 +138,9 @@ Open:
 
 - Release 1.1 is not cut. The layout of commit 99118a0 has passed the
   sign-off command in full at the partition (bank_full_6) and in part at the
-  top (top_partial_2); the top's clocks, timing audit, DRC, routing, drop,
-  bench and mutant checks have not run on it, nor `make signoff` on a clean
-  clone and the release bars.
+  top (top_partial_2 and top_partial_3, 20 checks); the top's clocks, timing
+  audit, DRC, routing and mutant checks have not run on it, nor `make signoff`
+  on a clean clone and the release bars.
 - Band wire demand at channel 1 reads 70.5 % on the routed top of
   route_top_38 against the specification's 70 % (69.3 % placed), so the
   routed floorplan check, and with it `make signoff`, fails. The cut lies on
