@@ -159,8 +159,8 @@ pdngen
 # The chip keeps release 1.0's pins, so each signal pin is placed exactly where release 1.0 put it,
 # shape and all, from the table that scripts/released_pins.py wrote from that layout. Derived
 # again from the grid's free tracks, 624 AXI pins moved by up to 0.38 um once the monitor lane
-# was in the floorplan. The table's own order and derivation are in the integration notes and
-# the pin order tables.
+# was in the floorplan. How release 1.0 chose the places is in its own floorplan script (commit
+# 5881dd6); the pin order tables list them.
 set pin_table [open flow/nordend_rfc.pins.csv]
 set placed_pins 0
 foreach line [split [read $pin_table] \n] {
