@@ -82,22 +82,22 @@ run. What changed against release 1.0:
   `make spare-trial` makes a metal-only change on a copy of each level.
 - The partition repairs hold again on its routed, extracted wires.
 
-| Figure | Release 1.0 | Release 1.1 layout | Run |
+| Figure | Release 1.0 | Release 1.1 layout | Run, commit |
 |---|---|---|---|
-| Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +7.2 / +6.4 ps | bank_full_5; bank_full_6 (SIGNOFF PASS, 28 checks) |
-| Top setup at SS / hold at FF, flow's final report | +7.3 / +7.4 ps | +7.1 / +7.4 ps | route_top_32; route_top_38 |
-| Top in the sign-off command: setup at SS / hold at FF, power (estimate) | +7.3 / +7.4 ps, 380.0 mW | +7.1 / +7.4 ps, 380.6 mW | top_full_6; top_partial_2 (14 checks, all pass) |
-| Top static drop at the bumps, VDD / VSS (limit 2 %) | 1.66 / 1.46 % | 1.70 / 1.43 % | top_full_6; top_partial_3 |
-| Flat timing, setup at SS / hold at FF, every partition copy meeting | +8.4 / +4.3 ps | +7.0 / +7.1 ps | flat_6; flat_8 |
-| Partition placed cells, cell area (sign-off command) | 39,828, 6,469 um2 | 39,165, 6,423 um2 | bank_full_5; bank_full_6 |
-| Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_4; route_top_38 |
-| Partition utilization (own measure) | 63.0 % | 62.5 % | route_3; route_4 |
-| SLVT share: partition, top | 19.3 %, 9.9 % | 18.3 %, 9.4 % | route_3, route_top_32; route_4, route_top_38 |
-| Partition power on the workload at TT | 34.5 mW | 34.9 mW | bank_full_5; bank_full_6 |
-| Top shapes inside partition outlines off their pins | 15,131 | 0 | route_top_32; route_top_38 |
-| Top shapes in the monitor lane | no lane | 0 | route_top_38 |
-| Top pins against release 1.0's pin order table | -- | equal | route_top_38 |
-| Band demand at channel 1, placed / routed | 69 % routed | 69.3 % / 70.5 % (limit 70 %) | route_top_32; route_top_38 |
+| Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +7.2 / +6.4 ps | bank_full_5, 5881dd6; bank_full_6 (SIGNOFF PASS, 28 checks), ca59dc2 |
+| Top setup at SS / hold at FF, flow's final report | +7.3 / +7.4 ps | +7.1 / +7.4 ps | route_top_32, b519045; route_top_38, 99118a0 |
+| Top in the sign-off command: setup at SS / hold at FF, power (estimate) | +7.3 / +7.4 ps, 380.0 mW | +7.1 / +7.4 ps, 380.6 mW | top_full_6, 5881dd6; top_partial_2 (14 checks, all pass), 99118a0 |
+| Top static drop at the bumps, VDD / VSS (limit 2 %) | 1.66 / 1.46 % | 1.70 / 1.43 % | top_full_6, 5881dd6; top_partial_3, 5a00c97 |
+| Flat timing, setup at SS / hold at FF, every partition copy meeting | +8.4 / +4.3 ps | +7.0 / +7.1 ps | flat_6, 5881dd6; flat_8, 99118a0 |
+| Partition placed cells, cell area (sign-off command) | 39,828, 6,469 um2 | 39,165, 6,423 um2 | bank_full_5, 5881dd6; bank_full_6, ca59dc2 |
+| Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_4, f9ee16f; route_top_38, 99118a0 |
+| Partition utilization (own measure) | 63.0 % | 62.5 % | route_3, acd979a; route_4, f9ee16f |
+| SLVT share: partition, top | 19.3 %, 9.9 % | 18.3 %, 9.4 % | route_3, acd979a, route_top_32, b519045; route_4, f9ee16f, route_top_38, 99118a0 |
+| Partition power on the workload at TT | 34.5 mW | 34.9 mW | bank_full_5, 5881dd6; bank_full_6, ca59dc2 |
+| Top shapes inside partition outlines off their pins | 15,131 | 0 | route_top_32, b519045; route_top_38, 99118a0 |
+| Top shapes in the monitor lane | no lane | 0 | route_top_38, 99118a0 |
+| Top pins against release 1.0's pin order table | -- | equal | route_top_38, 99118a0 |
+| Band demand at channel 1, placed / routed | 69 % routed | 69.3 % / 70.5 % (limit 70 %) | route_top_32, b519045; route_top_38, 99118a0 |
 
 ## RTL freeze
 
