@@ -29,8 +29,8 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 # STAGE CHECKS
-# Setup slack at each level's placement and routed stage, and router markers of the routed
-# stage; a miss fails unless signoff/pending lists it.
+# Setup slack at each level's placement and routed stage, and hold slack and router markers of
+# the routed stage. A miss fails unless signoff/pending lists it.
 PLACED_STAGES := rfc_bank:place nordend_rfc:place
 ROUTED_STAGES := rfc_bank:final nordend_rfc:final
 
@@ -42,7 +42,7 @@ stage-check:
 	done; \
 	for entry in $(ROUTED_STAGES); do \
 		level=$${entry%%:*}; stage=$${entry##*:}; \
-		$(PYTHON) scripts/check_stage.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt \
+		$(PYTHON) scripts/check_stage.py $$level $$stage --summary $(BUILD_DIR)/$$level/$$stage.summary.rpt --hold \
 			--drc $(BUILD_DIR)/$$level/$$stage.drc.rpt || status=1; \
 	done; \
 	exit $$status

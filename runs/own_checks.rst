@@ -75,8 +75,11 @@ need no layout.
        ``gatesim_final_1``)
      - ``make gatesim-final`` on the altered netlists
    * - Stage check (``scripts/check_stage.py``)
-     - Setup slack and router markers of each level's placed and routed stage
-     - A summary at -40.12 ps, and a DRC report with three markers
+     - Setup slack of each level's placed and routed stage, and hold slack and
+       router markers of its routed stage
+     - A summary at -40.12 ps, one at -0.00 ps, a routed summary with hold at
+       -0.004 ps, one with hold printed as -0.00 ps, one without its hold
+       line, and a DRC report with three markers
      - ``python3 -m pytest tests/test_check_stage.py``
 
 The specification gives no figure for clock skew or insertion delay

@@ -1,4 +1,4 @@
-"""The stage check fails on negative slack or router markers unless the stage is pending."""
+"""The stage check fails on negative setup or hold slack or router markers unless the stage is pending."""
 
 import subprocess
 import sys
@@ -7,17 +7,17 @@ from pathlib import Path
 SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "check_stage.py"
 
 
-def run(tmp_path, summary, pending="", drc=None):
-    summary_file = tmp_path / "place.summary.rpt"
+def run(tmp_path, summary, pending="", drc=None, stage="place", hold=False):
+    summary_file = tmp_path / f"{stage}.summary.rpt"
     summary_file.write_text(summary)
     pending_file = tmp_path / "pending"
     pending_file.write_text(pending)
-    extra = []
+    extra = ["--hold"] if hold else []
     if drc is not None:
-        drc_file = tmp_path / "final.drc.rpt"
+        drc_file = tmp_path / f"{stage}.drc.rpt"
         drc_file.write_text(drc)
-        extra = ["--drc", drc_file]
-    return subprocess.run([sys.executable, SCRIPT, "nordend_rfc", "place", "--summary", summary_file,
+        extra += ["--drc", drc_file]
+    return subprocess.run([sys.executable, SCRIPT, "nordend_rfc", stage, "--summary", summary_file,
                            "--pending", pending_file, *extra], capture_output=True, text=True)
 
 
@@ -66,3 +66,59 @@ def test_listed_markers_are_open(tmp_path):
     result = run(tmp_path, "wns max 0.00\ntns max 0.00\n", "drc_nordend_rfc_place  west fetch column\n", drc=MARKER)
     assert result.returncode == 0
     assert "OPEN drc_nordend_rfc_place" in result.stdout
+
+
+# HOLD AT THE ROUTED STAGE
+ROUTED_SETUP = "wns max 0.00\ntns max 0.00\n"
+
+
+def run_routed(tmp_path, hold_line, pending=""):
+    return run(tmp_path, ROUTED_SETUP + hold_line, pending, drc="", stage="final", hold=True)
+
+
+def test_hold_met_passes(tmp_path):
+    result = run_routed(tmp_path, "worst slack min 7.42\n")
+    assert result.returncode == 0, result.stdout
+    assert "PASS hold_nordend_rfc_final: hold WNS 7.42 ps" in result.stdout
+
+
+def test_negative_hold_fails(tmp_path):
+    result = run_routed(tmp_path, "worst slack min -0.004\n")
+    assert result.returncode == 1
+    assert "FAIL hold_nordend_rfc_final" in result.stdout
+
+
+def test_hold_printed_as_negative_zero_fails(tmp_path):
+    result = run_routed(tmp_path, "worst slack min -0.00\n")
+    assert result.returncode == 1
+    assert "FAIL hold_nordend_rfc_final: hold WNS -0.00 ps" in result.stdout
+
+
+def test_missing_hold_line_fails(tmp_path):
+    result = run_routed(tmp_path, "")
+    assert result.returncode != 0
+    assert "worst slack min" in result.stderr
+
+
+def test_negative_hold_listed_is_open(tmp_path):
+    result = run_routed(tmp_path, "worst slack min -3.10\n", "hold_nordend_rfc_final  -3.1 ps at FF\n")
+    assert result.returncode == 0
+    assert "OPEN hold_nordend_rfc_final" in result.stdout
+
+
+def test_hold_listed_but_met_fails(tmp_path):
+    result = run_routed(tmp_path, "worst slack min 1.00\n", "hold_nordend_rfc_final  stale row\n")
+    assert result.returncode == 1
+    assert "FAIL pending row hold_nordend_rfc_final" in result.stdout
+
+
+def test_placed_stage_needs_no_hold_line(tmp_path):
+    result = run(tmp_path, "wns max 0.00\ntns max 0.00\n")
+    assert result.returncode == 0, result.stdout
+    assert "hold_" not in result.stdout
+
+
+def test_setup_printed_as_negative_zero_fails(tmp_path):
+    result = run(tmp_path, "wns max -0.00\ntns max -0.00\n")
+    assert result.returncode == 1
+    assert "FAIL slack_nordend_rfc_place" in result.stdout

@@ -185,7 +185,7 @@ Verilator, and closes on a count of passed and failed runs. Other targets:
 | Target | What it does |
 |---|---|
 | `make flow` | synthesis, floorplan, grid, scan, placement, clock tree, routing, the top's timing ECO, final extraction and reports, and GDS of both levels, the partition's views and abstract, and the floorplan check |
-| `make stage-check` | setup slack and router markers of each level's placement and routing |
+| `make stage-check` | setup slack of each level's placement and routing, and hold slack and router markers of its routing |
 | `make equivalence` | proves the routed netlist of each level equal to its RTL |
 | `make flat-timing` | both levels' routed netlists timed together in both modes, with each partition copy's boundary slack and the clock figures |
 | `make scan-check`, `make reset-x-check` | the scan shift through every chain, and the four-state reset check |
