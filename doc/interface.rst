@@ -54,7 +54,9 @@ A port's ``fetch_req`` slice holds the block row in [9:0] and the word column in
 [18:10], and [39:19] must be zero. Its ``fetch_rdata`` slice holds pixel (x, y)
 of the 8x4 region at ``[10*j+9 : 10*j]``, ``j = 8*y + x``. A request is an error
 under the rule in the specification's section Error requests and then returns
-320 zero bits with ``fetch_rvalid`` high.
+320 zero bits with ``fetch_rvalid`` high. A ``fetch_valid`` bit may fall and its
+``fetch_req`` slice change before a handshake, and only a handshake transfers a
+request.
 
 Writeback ports
 ---------------
@@ -72,7 +74,8 @@ Port            Dir  Width  Description
 
 A port's ``wb_data`` slice holds the pixels in [159:0] (pixel i at
 ``[10*i+9 : 10*i]``), the block column in [169:160] and the block row modulo 64
-in [175:170].
+in [175:170]. A ``wb_valid`` bit may fall and its ``wb_data`` slice change
+before a handshake, and only a handshake transfers a block.
 
 AXI4 manager
 ------------
@@ -100,7 +103,8 @@ Port               Dir  Width  Description
 ``axi_wstrb``      out  32     8 strobes for each valid block
 ``axi_wlast``      out  1      constant 1
 ``axi_bvalid``     in   1
-``axi_bready``     out  1      high whenever the core is out of reset
+``axi_bready``     out  1      from a register, high from the cycle after E5
+                               (the specification's section Reset paths)
 ``axi_bresp``      in   2      counted when not OKAY, last value kept
 ``axi_arvalid``    out  1      read address valid
 ``axi_arready``    in   1
@@ -292,10 +296,10 @@ resource. Where the order is free, a testbench must accept every order.
        macro are written in arrival order, and across macros the order is free.
        Fetch latency never changes.
    * - A fetch of a retired row and the fill of its slot
-     - A fetch granted in the advance cycle or earlier returns the retired row's
-       pixels. A fetch granted later is an error. The fill engine issues no AR
-       for 12 cycles after the advance, so the slot is written only after every
-       such fetch has read its macro.
+     - A fetch granted up to the cycle after the band control's advance cycle
+       returns the retired row's pixels, and one granted later is an error. The
+       fill engine issues no AR for 12 cycles after the advance, so the slot is
+       written only after every such fetch has read its macro.
    * - A fetch of a row that is still loading
      - It is an error until the row is complete (``r < loaded_rows``), even if
        some of its words are already in the macros.
@@ -328,8 +332,9 @@ resource. Where the order is free, a testbench must accept every order.
        row load may apply to part of it, so the software changes them only
        before a frame start.
    * - An advance with fetches in flight
-     - Grants up to and including the advance cycle use the old ``band_top`` and
-       return their rows' pixels. Later grants use the new one. No return moves.
+     - Grants up to the cycle after the band control's advance cycle use the old
+       ``band_top`` and return their rows' pixels. Later grants use the new one.
+       No return moves.
    * - A window move with blocks in flight
      - Every block keeps the row extended with the W in force in its handshake
        cycle. A handshake in the cycle of the ``DRAIN_CONTROL`` write uses the old

@@ -27,7 +27,9 @@ access per bank per cycle:
   cycle, which is 4 codes of 64 bits, exactly one 256-bit AXI beat a cycle, so
   the encode rate and the drain rate match.
 * Fill. One R beat carries two words. A block row of 480 words is 240 beats, so
-  a row load takes at least 240 cycles plus the read latency of the fabric.
+  a row load takes at least 240 cycles plus the read latency of the fabric. With
+  no fetch on the macros being filled and an R beat offered every cycle, the 240
+  beats of a row are taken in 240 cycles, plus the read latency.
 
 Data format
 ===========
@@ -168,11 +170,11 @@ in the same cycle.
 Each cycle, one round-robin arbiter per bank chooses among the request registers
 whose word column maps to it (``column mod 8``, also for malformed and
 out-of-band requests). It grants the first requesting port at or after its
-pointer and then moves the pointer to one past the granted port. The grant cycle
-G is the cycle in which a request register holds a request and its bank grants
-it. A port with no conflict is granted in the cycle after its handshake, and in
-general G is the first cycle after the handshake in which ``fetch_ready[p]`` is
-high.
+pointer and then moves the pointer to one past the granted port. A core reset
+sets every pointer to port 0. The grant cycle G is the cycle in which a request
+register holds a request and its bank grants it. A port with no conflict is
+granted in the cycle after its handshake, and in general G is the first cycle
+after the handshake in which ``fetch_ready[p]`` is high.
 
 Pipeline
 --------
@@ -260,10 +262,13 @@ Row loads
 ---------
 
 The fill engine loads row f (the next row to load) when ``f < frame_rows``,
-``f <= band_top + 16`` and the advance hold below has ended. A row load is 15
-read bursts of 16 beats (512 bytes each) at
-``FILL_BASE*512 + f*ROW_PITCH*512 + 512*n`` for n = 0 to 14, followed by its 240
-R beats. The AR of row f + 1 is issued only after row f is complete.
+``f <= band_top + 16`` and the advance hold below has ended. The rule holds with
+or without a frame start, so raising ``FRAME_ROWS`` above f starts a load at
+once. A row load is 15 read bursts of 16 beats (512 bytes each) at
+``FILL_BASE*512 + f*ROW_PITCH*512 + 512*n`` modulo 2^40, for n = 0 to 14,
+followed by its 240 R beats. The term ``f*ROW_PITCH`` is summed row by row,
+adding the ``ROW_PITCH`` in force as each row completes, and restarts at 0 at a
+frame start. The AR of row f + 1 is issued only after row f is complete.
 
 R beat m (0 to 239) of row f carries word 2m in ``axi_rdata[127:0]`` for bank
 ``2*(m mod 4)`` and word 2m+1 in ``axi_rdata[255:128]`` for bank
@@ -303,18 +308,25 @@ Band advance
 
 A band advance command sets the advance pending. The advance takes effect in the
 first cycle in which it is pending and
-``loaded_rows >= min(band_top + 17, frame_rows)``. Then ``band_top`` becomes
-``band_top + 1`` (modulo 1024) and the pending flag clears. A second advance
-command while one is pending has no further effect, and a frame start clears a
-pending advance. With both command bits in one write the frame start is done
-first, and the advance stays pending until the new band is loaded.
+``loaded_rows >= min(band_top + 17, frame_rows)`` (the advance cycle). At its
+end ``band_top`` becomes ``band_top + 1`` (modulo 1024) and the pending flag
+clears. A second advance command while one is pending has no further effect,
+and a frame start clears a pending advance. With both command bits in one write
+the frame start is done first, and the advance stays pending until the new band
+is loaded.
+
+Because the fetch hub's copy of the band state lags by one cycle (see Error
+requests), grants up to the cycle after the advance cycle use the old
+``band_top`` and later grants the new one. Likewise, grants up to the cycle
+after the band control takes a frame start use the old ``band_top`` and
+``loaded_rows``.
 
 After an advance the retired row's slot becomes the strip of row
 ``band_top + 16``, and the fill engine issues no AR for 12 cycles. A fetch of
-the retired row granted in the advance cycle or earlier latches its macro
-address by cycle G + 3, while the first fill word for the new strip reaches a
-macro at least 4 cycles after its AR, so the retired row's pixels are returned
-intact. The hold covers the whole fetch pipeline and has a wide margin.
+the retired row granted up to the cycle after the advance cycle latches its
+macro address by cycle G + 3, while the first fill word for the new strip
+reaches a macro at least 4 cycles after its AR, so the retired row's pixels are
+returned intact. The hold covers the whole fetch pipeline and has a wide margin.
 
 Writeback, encode and drain
 ===========================
@@ -341,10 +353,11 @@ Writeback crossbar
 ------------------
 
 Each bank has a round-robin arbiter over the four skid heads that address it
-(bank ``(b >> 1) mod 8``), with the same pointer rule as the fetch arbiters. It
-sends one block a cycle while the bank has a writeback credit. The top holds 24
-writeback credits for each bank, one for each packer entry, and the bank
-returns 0 to 2 a cycle (``wb_credit``) as blocks leave its packer.
+(bank ``(b >> 1) mod 8``), with the same pointer rule as the fetch arbiters,
+and its pointer also starts at port 0 after a core reset. It sends one block a
+cycle while the bank has a writeback credit. The top holds 24 writeback credits
+for each bank, one for each packer entry, and the bank returns 0 to 2 a cycle
+(``wb_credit``) as blocks leave its packer.
 
 With 6 encoder stages the credit loop is 13 cycles for a block whose partner
 is already waiting:
@@ -401,10 +414,14 @@ columns) and H1 (bank 2k+1, odd word columns):
   the head without a partner.
 
 The second rule keeps two banks whose words arrive in different row order from
-blocking each other. One beat leaves a cycle over all columns, round-robin among
-the columns with a beat ready. A beat carries only valid halves, and its byte
-strobes cover exactly the valid 8-byte blocks (bytes 0 to 7 and 8 to 15 for the
-even word's blocks, 16 to 23 and 24 to 31 for the odd word's).
+blocking each other. When no credit, other port or other column holds them
+back, two full partner words whose last blocks are handshaken at most
+``FLUSH_TIMEOUT`` cycles apart share a beat, and two further apart do not.
+
+One beat leaves a cycle over all columns, round-robin among the columns with a
+beat ready. A beat carries only valid halves, and its byte strobes cover exactly
+the valid 8-byte blocks (bytes 0 to 7 and 8 to 15 for the even word's blocks,
+16 to 23 and 24 to 31 for the odd word's).
 
 AXI writes
 ----------
@@ -416,8 +433,8 @@ before AW. At most 32 writes are outstanding without a B response. They are
 counted from the merge, seven cycles ahead of the earliest AW handshake, so one
 beat a cycle keeps going while every B handshake comes at most 23 cycles after
 the later of its AW and W handshakes.
-``axi_bready`` is high whenever the core is out of reset. Every transaction uses
-ID 0, so responses arrive in order.
+``axi_bready`` is high from the cycle after E5 (see Reset paths) until the next
+core reset. Every transaction uses ID 0, so responses arrive in order.
 
 Drained status
 --------------
@@ -484,7 +501,7 @@ Clock         Mode ``func``                       Mode ``shift``
 ``clk`` reaches the band registers and every partition's ``clk`` pin. The top's
 tree drives each partition pin early by that partition's insertion delay, so the
 boundary registers on both sides line up. ``ring_clk`` drives only the ring
-nodes.
+nodes. Outside a reset, ``ring_clk`` may stop while no packet is on the ring.
 
 Reset paths
 -----------
@@ -496,7 +513,10 @@ same path on ``ring_clk`` to the ``ring_rst_n`` pins. Functional flops use
 synchronous reset, because the kit's scan flops have no reset pin.
 
 Let E1 be the first rising ``clk`` edge that samples ``rst_n`` high. The core
-leaves reset everywhere after E4, and the first handshake can complete at E5.
+leaves reset everywhere after E4. ``fetch_ready`` can be high from the cycle
+after E4, so the first fetch handshake can complete at E5. ``wb_ready`` and
+``axi_bready`` are registers that first go high in the cycle after E5, so the
+first writeback handshake and the first B handshake can complete at E6.
 When ``rst_n`` rises close to an edge, E1 is uncertain by one cycle. Counting
 ``ring_clk`` edges the same way from the first one that samples ``ring_rst_n``
 high, the ring nodes leave a ring reset after the fourth, so a packet may start
@@ -531,7 +551,8 @@ From the third rising ``clk`` edge after ``rst_n`` falls until E4, every ready
 and valid output (``fetch_ready``, ``fetch_rvalid``, ``wb_ready``,
 ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``, ``axi_bready``)
 is low, and no handshake may complete. ``ring_out_valid`` is low while the ring
-side is in reset.
+side is in reset, from the fourth rising ``ring_clk`` edge after ``rst_n`` falls
+and from the third after ``ring_rst_n`` falls.
 
 What each reset does alone
 --------------------------
@@ -556,8 +577,8 @@ Scan
 
 Flops are swapped to scan flops after the floorplan and stitched by location.
 Each level has 5 chains, 4 on ``clk`` and 1 on ``ring_clk``. At the top, chain i
-runs from ``scan_in[i]`` through the top's own segment and then through
-``u_bank0`` to ``u_bank7`` in series to ``scan_out[i]``. ``scan_out`` of the
+runs from ``scan_in[i]`` through ``u_bank0`` to ``u_bank7`` in series, then
+through the top's own segment to ``scan_out[i]``. ``scan_out`` of the
 partition is tied to 0 in RTL, and the chains exist only after stitching.
 ``scan_en`` drives the test enable of every clock gate (``rfc_clock_gate``). No
 chain ends on the first stage of a synchroniser. Shift runs at 200 MHz.
