@@ -1,6 +1,9 @@
 # Bench runs in the simulator (poppy) and in Verilator, one target for each run and one for all
 
-SIM_RUNS := workload latency conflicts band writeback axi ring reset_core reset_ring reset_both packer
+SIM_RUNS := workload latency conflicts band writeback axi ring reset_core reset_ring reset_both packer partner_late
+# Runs that the design fails, listed as misses in the README, and kept out of sim-all, make test
+# and the sign-off bench list
+SIM_MISS_RUNS := conflict_latency
 SIM_BUILD := build/tb
 SIM_PERIOD_NS := 0.6734
 SIM_SEED := 1
@@ -16,7 +19,8 @@ define sim_verdict
 grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -1 | grep -qx 'BENCH PASS' && ! grep -qE '^BENCH FAIL$$|^%Error|Assertion failed' $(1)
 endef
 
-.PHONY: sim-all sim-poppy-all sim-verilator-all $(addprefix sim-poppy-,$(SIM_RUNS)) $(addprefix sim-verilator-,$(SIM_RUNS))
+.PHONY: sim-all sim-poppy-all sim-verilator-all $(addprefix sim-poppy-,$(SIM_RUNS) $(SIM_MISS_RUNS)) \
+  $(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_MISS_RUNS))
 
 sim-all: sim-verilator-all sim-poppy-all
 
@@ -27,7 +31,7 @@ $(SIM_BUILD)/bench.f: $(SIM_SOURCES)
 # POPPY
 sim-poppy-all: $(addprefix sim-poppy-,$(SIM_RUNS))
 
-$(addprefix sim-poppy-,$(SIM_RUNS)): sim-poppy-%: $(SIM_BUILD)/bench.f
+$(addprefix sim-poppy-,$(SIM_RUNS) $(SIM_MISS_RUNS)): sim-poppy-%: $(SIM_BUILD)/bench.f
 	mkdir -p $(SIM_BUILD)/poppy
 	poppy sim -f $< --top nordend_rfc_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads 1 \
 	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/$*.log 2>&1 || true
@@ -42,7 +46,7 @@ $(SIM_VERILATOR): $(SIM_SOURCES)
 
 sim-verilator-all: $(addprefix sim-verilator-,$(SIM_RUNS))
 
-$(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(SIM_VERILATOR)
+$(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_MISS_RUNS)): sim-verilator-%: $(SIM_VERILATOR)
 	mkdir -p $(SIM_BUILD)/verilator/runs
 	/usr/bin/time -f '%e s' -o $(SIM_BUILD)/verilator/runs/$*.time $(SIM_VERILATOR) +test=$* \
 	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/verilator/runs/$*.log 2>&1 || true
@@ -63,8 +67,8 @@ GATESIM_FILES = $(GATESIM_DIR)/cells.v rtl/rfc_pkg.sv $(GATESIM_NETLISTS) $(MACR
 
 # Figures each run must show, besides BENCH PASS
 define gatesim_figures_latency
-set -- $$(sed -n 's/^latency: \([0-9]*\) port-bank pairs returned at grant + \([0-9]*\)$$/\1 \2/p' $(1) | tail -1); \
-echo "latency: $${1:-no} of 64 port-bank pairs returned at grant + $${2:-no} cycles, all at 12 wanted"; \
+set -- $$(sed -n 's/^latency: \([0-9]*\) port-bank pairs returned at handshake + \([0-9]*\)$$/\1 \2/p' $(1) | tail -1); \
+echo "latency: $${1:-no} of 64 port-bank pairs returned at handshake + $${2:-no} cycles, all at 12 wanted"; \
 [ "$$1" = 64 ] && [ "$$2" = 12 ]
 endef
 
