@@ -81,7 +81,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=packer"
+      "+test=packer",
+      "+test=partner_late"
     ],
     "timescale": "1ns/1ps"
   },

@@ -216,6 +216,7 @@ module nordend_rfc_tb;
   typedef struct packed {
     logic [63:0]  due;
     logic [63:0]  grant;
+    logic [63:0]  handshake;
     logic [39:0]  request;
     logic [319:0] pixels;
     logic         ambiguous;
@@ -283,6 +284,12 @@ module nordend_rfc_tb;
   int  arbiter_pointer [8];
   bit  arbiter_known [8];
   bit  latency_seen [8][8];
+  bit  from_handshake = 1'b0;            // returns timed from the handshake instead of the grant
+  longint awaiting_handshake [8];
+  longint last_fetch_handshake [8];
+  longint handshake_latency [8];         // of the port's latest return
+  bit  latency_missed [8][8];
+  longint latency_misses = 0;
   longint fetch_returns = 0;
   longint fetch_handshakes = 0;
   longint stall_cycles = 0;
@@ -320,6 +327,8 @@ module nordend_rfc_tb;
   int  w_outstanding = 0;
   logic [1:0] last_bresp = 2'd0;
   longint w_blocks_total = 0;
+  longint w_beats_total = 0;
+  longint w_full_beats_total = 0;
   longint ar_handshakes = 0;
   logic [39:0] aw_hold_address;
   logic [255:0] w_hold_data;
@@ -497,6 +506,20 @@ module nordend_rfc_tb;
       end
     end
     latency_seen[port][bank] = 1'b1;
+  endfunction
+
+  // Counted from the edge that ends the handshake cycle and loads the request register, so a request
+  // granted in the next cycle measures 12, as it does from its grant. Every miss is shown.
+  function automatic void time_from_handshake(input int port, input fetch_expect_t expectation);
+    longint measured;
+    measured = cycle - longint'(expectation.handshake) - 1;
+    handshake_latency[port] = measured;
+    if (measured == LATENCY) return;
+    latency_missed[port][expectation.bank] = 1'b1;
+    latency_misses++;
+    errors++;
+    $display("ERROR cycle %0d: port %0d bank %0d: request %h returned %0d cycles after its handshake in cycle %0d, %0d wanted",
+             cycle, port, expectation.bank, expectation.request, measured, expectation.handshake, LATENCY);
   endfunction
 
   // WRITEBACK MODEL
@@ -809,7 +832,25 @@ module nordend_rfc_tb;
       // Most cycles return nothing, so all ports are compared with zero at once and one by one only otherwise.
       returns_quiet = fetch_rvalid === 8'd0 && fetch_rdata === '0;
       for (int port = 0; port < 8; port++) begin
-        if (fetch_due[port].size() > 0 && fetch_due[port][0].due == 64'(cycle)) begin
+        if (from_handshake) begin
+          if (fetch_rvalid[port] === 1'b1 && fetch_due[port].size() > 0) begin
+            expectation = fetch_due[port].pop_front();
+            check_return(port, expectation, fetch_rdata[320*port +: 320]);
+            time_from_handshake(port, expectation);
+            fetch_returns++;
+            continue;
+          end
+          if (fetch_due[port].size() > 0 && fetch_due[port][0].due + 8 < 64'(cycle)) begin
+            expectation = fetch_due[port].pop_front();
+            fail($sformatf("port %0d: no return for request %h handshaken in cycle %0d", port, expectation.request,
+                           expectation.handshake));
+          end
+          if (!returns_quiet) begin
+            data = fetch_rdata[320*port +: 320];
+            if (fetch_rvalid[port] !== 1'b0) fail($sformatf("port %0d: fetch_rvalid with no request waiting for its return", port));
+            if (data !== '0) fail($sformatf("port %0d: fetch_rdata not zero while fetch_rvalid is low", port));
+          end
+        end else if (fetch_due[port].size() > 0 && fetch_due[port][0].due == 64'(cycle)) begin
           expectation = fetch_due[port].pop_front();
           if (fetch_rvalid[port] !== 1'b1) begin
             fail($sformatf("port %0d: no return for request %h granted in cycle %0d", port, expectation.request,
@@ -876,7 +917,9 @@ module nordend_rfc_tb;
       end
       for (int port = 0; port < 8; port++) begin
         if (awaiting[port] && fetch_ready[port] === 1'b1) begin
-          fetch_due[port].push_back(fetch_expectation(awaiting_request[port], cycle));
+          expectation = fetch_expectation(awaiting_request[port], cycle);
+          expectation.handshake = 64'(awaiting_handshake[port]);
+          fetch_due[port].push_back(expectation);
           awaiting[port] = 1'b0;
         end
       end
@@ -888,6 +931,8 @@ module nordend_rfc_tb;
           if (fetch_plan[port].size() > 0) void'(fetch_plan[port].pop_front());
           awaiting[port] = 1'b1;
           awaiting_request[port] = request;
+          awaiting_handshake[port] = cycle;
+          last_fetch_handshake[port] = cycle;
           fetch_handshakes++;
           if (first_fetch_handshake[port] < 0) first_fetch_handshake[port] = cycle;
         end
@@ -934,6 +979,8 @@ module nordend_rfc_tb;
       if (axi_wvalid && axi_wready) begin
         w_queue.push_back({axi_wstrb, axi_wdata});
         w_outstanding++;
+        w_beats_total++;
+        if (axi_wstrb === '1) w_full_beats_total++;
       end
       if (aw_outstanding > 32 || w_outstanding > 32) begin
         fail($sformatf("more than 32 writes outstanding (AW %0d, W %0d)", aw_outstanding, w_outstanding));
@@ -1619,9 +1666,12 @@ module nordend_rfc_tb;
   endtask
 
   // RUN: LATENCY
+  // No two ports ever wait for one bank here, so every return must come 12 cycles after its handshake
   task automatic test_latency();
     int missing;
+    int kept;
     start_unit();
+    from_handshake = 1'b1;
     program_fill(31'h300, 16'd16, 2);
     wait_loaded(2, 2000);
     set_fetch_enable(1'b1);
@@ -1633,16 +1683,31 @@ module nordend_rfc_tb;
     end
     plan_rotation(64, 0, 1);
     wait_fetch_idle(500);
+
+    // Random gaps, each port on its own bank for a round
     fetch_valid_percent = 40;
-    for (int port = 0; port < 8; port++) plan_random_fetch(port, 120, 0, 1);
-    wait_fetch_idle(3000);
+    for (int shift = 0; shift < 8; shift++) begin
+      for (int port = 0; port < 8; port++) begin
+        for (int index = 0; index < 15; index++) begin
+          plan_fetch(port, int'(tb_below(test_state, 2)), 8 * int'(tb_below(test_state, 60)) + (port + shift) % 8);
+        end
+      end
+      wait_fetch_idle(1000);
+    end
     fetch_valid_percent = 100;
+
+    if (stall_cycles != 0) fail($sformatf("%0d request cycles waited for a bank in a run without conflicts", stall_cycles));
     missing = 0;
+    kept = 0;
     for (int port = 0; port < 8; port++) begin
-      for (int bank = 0; bank < 8; bank++) if (!latency_seen[port][bank]) missing++;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (!latency_seen[port][bank]) missing++;
+        else if (!latency_missed[port][bank]) kept++;
+      end
     end
     if (missing != 0) fail($sformatf("%0d port-bank pairs never returned", missing));
-    $display("latency: %0d port-bank pairs returned at grant + %0d", 64 - missing, LATENCY);
+    if (fetch_returns != fetch_handshakes) fail($sformatf("%0d returns for %0d handshakes", fetch_returns, fetch_handshakes));
+    $display("latency: %0d port-bank pairs returned at handshake + %0d", kept, LATENCY);
     settle_all(1000);
     check_top_counters();
     check_bank_counters(7, 1'b1);
@@ -1678,6 +1743,66 @@ module nordend_rfc_tb;
     check_top_counters();
     check_bank_counters(3, 1'b1);
     check_bank_counters(6, 1'b1);
+  endtask
+
+  // RUN: CONFLICT LATENCY
+  // The ports in use present requests for one bank in one cycle with their registers empty, and
+  // every return is timed from its own handshake.
+  task automatic meet_on_bank(input int ports, input int rows [8], input int columns [8], input string name);
+    string measured;
+    bit together;
+    wait_fetch_idle(200);
+    @(posedge clk);
+    for (int port = 0; port < 8; port++) last_fetch_handshake[port] = -1;
+    for (int port = 0; port < ports; port++) plan_fetch(port, rows[port], columns[port]);
+    wait_fetch_idle(200);
+    together = 1'b1;
+    for (int port = 1; port < ports; port++) begin
+      if (last_fetch_handshake[port] != last_fetch_handshake[0] || last_fetch_handshake[port] < 0) together = 1'b0;
+    end
+    if (!together) fail($sformatf("%s: the requests were not handshaken in one cycle, so the case was not exercised", name));
+    measured = "";
+    for (int port = 0; port < ports; port++) measured = {measured, $sformatf(" %0d", handshake_latency[port])};
+    $display("%s: returns at handshake +%s (ports 0 to %0d)", name, measured, ports - 1);
+  endtask
+
+  task automatic test_conflict_latency();
+    int rows [8];
+    int columns [8];
+    int kept;
+    start_unit();
+    from_handshake = 1'b1;
+    program_fill(31'h600, 16'd15, 20);
+    frame_start();
+    wait_loaded(16, 8000);
+    set_fetch_enable(1'b1);
+
+    step("two ports on bank 3 in one cycle");
+    rows[0] = 2;
+    columns[0] = 3;
+    rows[1] = 5;
+    columns[1] = 11;
+    meet_on_bank(2, rows, columns, "ports 0 and 1 on bank 3");
+
+    step("eight ports on one bank in one cycle, for every bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 8; port++) begin
+        rows[port] = int'(tb_below(test_state, 16));
+        columns[port] = 8 * int'(tb_below(test_state, 60)) + bank;
+      end
+      meet_on_bank(8, rows, columns, $sformatf("eight ports on bank %0d", bank));
+    end
+
+    kept = 0;
+    for (int port = 0; port < 8; port++) begin
+      for (int bank = 0; bank < 8; bank++) if (latency_seen[port][bank] && !latency_missed[port][bank]) kept++;
+    end
+    if (fetch_returns != fetch_handshakes) fail($sformatf("%0d returns for %0d handshakes", fetch_returns, fetch_handshakes));
+    $display("conflict_latency: %0d returns of %0d handshakes missed handshake + %0d, %0d port-bank pairs never missed",
+             latency_misses, fetch_handshakes, LATENCY, kept);
+    settle_all(1000);
+    check_top_counters();
+    check_bank_counters(3, 1'b1);
   endtask
 
   // RUN: BAND
@@ -2658,6 +2783,85 @@ module nordend_rfc_tb;
     end
   endtask
 
+  // RUN: PARTNER LATE
+  // Port p writes the words of bank p along rows 0 to 15 in groups of length words, the even blocks of
+  // a group and then its odd ones. Groups run on across row ends, so every partner is sent exactly
+  // length blocks after its first half, which is length cycles while wb_ready stays high.
+  task automatic plan_late_partners(input int length);
+    int count;
+    for (int port = 0; port < 4; port++) begin
+      for (int first = 0; first < 960; first += length) begin
+        count = (960 - first < length) ? 960 - first : length;
+        for (int half = 0; half < 2; half++) begin
+          for (int word = first; word < first + count; word++) plan_block(port, word / 60, 2 * (8 * (word % 60) + port) + half);
+        end
+      end
+    end
+  endtask
+
+  function automatic longint wb_handshakes_total();
+    return wb_port_handshakes[0] + wb_port_handshakes[1] + wb_port_handshakes[2] + wb_port_handshakes[3];
+  endfunction
+
+  task automatic late_partner_case(input int length);
+    longint window_start;
+    longint window_cycles;
+    longint blocks_start;
+    longint beats_start;
+    longint full_start;
+    longint halves_before;
+    longint halves;
+    longint block_rate;
+    longint beat_rate;
+    longint full_rate;
+    bit ran_out;
+    halves_before = 0;
+    for (int bank = 0; bank < 4; bank++) halves_before += count_now[C_W_HALVES + bank];
+    plan_late_partners(length);
+    set_wb_enable(1'b1);
+    repeat (300) @(posedge clk);
+    window_start = cycle;
+    blocks_start = wb_handshakes_total();
+    beats_start = w_beats_total;
+    full_start = w_full_beats_total;
+    repeat (1000) @(posedge clk);
+    window_cycles = cycle - window_start;
+    block_rate = (wb_handshakes_total() - blocks_start) * 1000 / window_cycles;
+    beat_rate = (w_beats_total - beats_start) * 1000 / window_cycles;
+    full_rate = (w_full_beats_total - full_start) * 1000 / window_cycles;
+    ran_out = 1'b0;
+    for (int port = 0; port < 4; port++) if (wb_plan[port].size() == 0) ran_out = 1'b1;
+    if (ran_out) fail($sformatf("partner %0d cycles late: a port ran out of blocks inside the window", length));
+    $display("FIGURE partner_late_%0d_blocks_per_kcycle %0d", length, block_rate);
+    $display("FIGURE partner_late_%0d_beats_per_kcycle %0d", length, beat_rate);
+    $display("FIGURE partner_late_%0d_full_beats_per_kcycle %0d", length, full_rate);
+
+    // Four ports on four banks must keep 4 blocks and one full beat a cycle
+    if (block_rate < 4000) fail($sformatf("partner %0d cycles late: %0d blocks per 1000 cycles", length, block_rate));
+    if (full_rate < 1000) fail($sformatf("partner %0d cycles late: %0d full beats per 1000 cycles", length, full_rate));
+
+    wait_drained(8000);
+    set_wb_enable(1'b0);
+    halves = 0;
+    for (int bank = 0; bank < 4; bank++) halves += count_now[C_W_HALVES + bank];
+    halves -= halves_before;
+    $display("partner %0d cycles late: %0d halves written alone", length, halves);
+    check_memory_image();
+  endtask
+
+  task automatic test_partner_late();
+    int lengths [3] = '{4, 10, 11};
+    start_unit();
+    ring_write(0, REG_DRAIN_BASE0, 32'h1000);
+    ring_write(0, REG_ROW_PITCH, 32'd15);
+    ring_write(0, REG_DRAIN_CONTROL, 32'd0);
+    ring_write(0, REG_FLUSH_TIMEOUT, 32'd32);
+    foreach (lengths[choice]) late_partner_case(lengths[choice]);
+    $display("partner_late: at most %0d writes outstanding", writes_outstanding_max);
+    check_top_counters();
+    for (int bank = 0; bank < 4; bank++) check_bank_counters(bank, 1'b0);
+  endtask
+
   // MAIN
   initial begin
     int seed_value;
@@ -2670,7 +2874,11 @@ module nordend_rfc_tb;
     for (int port = 0; port < 8; port++) begin
       fetch_enable[port] = 1'b0;
       first_fetch_handshake[port] = -1;
-      for (int bank = 0; bank < 8; bank++) latency_seen[port][bank] = 1'b0;
+      last_fetch_handshake[port] = -1;
+      for (int bank = 0; bank < 8; bank++) begin
+        latency_seen[port][bank] = 1'b0;
+        latency_missed[port][bank] = 1'b0;
+      end
     end
     for (int port = 0; port < 4; port++) begin
       wb_enable[port] = 1'b0;
@@ -2688,6 +2896,7 @@ module nordend_rfc_tb;
       "workload": test_workload();
       "latency": test_latency();
       "conflicts": test_conflicts();
+      "conflict_latency": test_conflict_latency();
       "band": test_band();
       "writeback": test_writeback();
       "axi": test_axi();
@@ -2696,6 +2905,7 @@ module nordend_rfc_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "packer": test_packer();
+      "partner_late": test_partner_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
