@@ -127,8 +127,11 @@ module rfc_packer
 
   // LAUNCH SELECT
   // Round-robin over leaders that are paired or expired, while the drain buffer has room
-  // for this word on top of the two in the output stage and the output register.
+  // for this word on top of the two in the output stage and the output register. A leader
+  // can launch in the cycle in which it pairs, so that its credits leave one cycle after the
+  // partner's arrival and the credit loop stays at the length the bank's credits are sized for.
   logic                  stage_valid;
+  logic [ENTRIES-1:0]    launch_paired;
   logic [ENTRIES-1:0]    launch_ready;
   logic [ENTRIES-1:0]    launch_mask;
   logic [ENTRIES-1:0]    launch_masked;
@@ -136,20 +139,24 @@ module rfc_packer
   logic [ENTRIES-1:0]    launch_pick;
   logic                  launch_room;
   logic                  launch;
+  logic                  launch_pair;
   logic [INDEX_BITS-1:0] launch_partner;
 
-  assign launch_ready = entry_valid & ~entry_pending & ~entry_follower & (entry_paired | entry_expired);
+  assign launch_paired = entry_paired | pair_pick;
+  assign launch_ready = entry_valid & ~entry_pending & ~entry_follower & (launch_paired | entry_expired);
   assign launch_masked = launch_ready & launch_mask;
   assign launch_wrap = (launch_masked == '0);
   assign launch_pick = launch_wrap ? lowest_one(launch_ready) : lowest_one(launch_masked);
   assign launch_room = ({1'b0, drain_count} + {4'b0000, stage_valid} + {4'b0000, out_valid}) < 5'd8;
   assign launch = launch_room & (launch_ready != '0);
+  assign launch_pair = launch & ((launch_pick & launch_paired) != '0);
 
+  // A leader that pairs in this cycle has its partner's index in match_index, not yet in its entry.
   always_comb begin
     launch_partner = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (launch_pick[entry]) begin
-        launch_partner = launch_partner | entry_partner[entry];
+        launch_partner = launch_partner | (pair_pick[entry] ? match_index : entry_partner[entry]);
       end
     end
   end
@@ -173,7 +180,7 @@ module rfc_packer
       stage_paired <= 1'b0;
     end else begin
       stage_valid <= launch;
-      stage_paired <= launch & ((launch_pick & entry_paired) != '0);
+      stage_paired <= launch_pair;
     end
   end
 
@@ -333,13 +340,15 @@ module rfc_packer
   assign flush_event = stage_valid & !stage_paired;
 
   // CREDITS AND OCCUPANCY
-  // The count drops when a word leaves the output stage, a cycle after its leader was freed.
+  // Credits leave with the launch. The follower's entry is freed a cycle later, long before a
+  // block sent on its credit can reach the packer. The count drops when a word leaves the
+  // output stage, a cycle after its leader was freed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_credit <= '0;
       entry_count <= '0;
     end else begin
-      wb_credit <= stage_valid ? (stage_paired ? 2'd2 : 2'd1) : 2'd0;
+      wb_credit <= launch ? (launch_pair ? 2'd2 : 2'd1) : 2'd0;
       entry_count <= entry_count + {4'b0000, in_valid} - {4'b0000, stage_valid} - {4'b0000, stage_valid & stage_paired};
     end
   end
