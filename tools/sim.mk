@@ -46,6 +46,22 @@ $(SIM_VERILATOR): $(SIM_SOURCES)
 
 sim-verilator-all: $(addprefix sim-verilator-,$(SIM_RUNS))
 
+# KNOWN MISSES
+# A run of SIM_MISS_RUNS that fails is open while signoff/pending lists it as bench_RUN. It fails
+# the target without that row, and so does a listed run that passes, since its row must go.
+.PHONY: sim-misses
+sim-misses: $(SIM_VERILATOR)
+	@mkdir -p $(SIM_BUILD)/verilator/runs; status=0; \
+	for run in $(SIM_MISS_RUNS); do \
+	  $(SIM_VERILATOR) +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/verilator/runs/$$run.log 2>&1; \
+	  reason=$$(sed -n "s/^bench_$$run[[:space:]]\{1,\}//p" signoff/pending); \
+	  if $(call sim_verdict,$(SIM_BUILD)/verilator/runs/$$run.log); then \
+	    if [ -n "$$reason" ]; then echo "FAIL pending row bench_$$run: the run passes, so the row must be removed"; status=1; \
+	    else echo "FAIL $$run: passes but is listed in SIM_MISS_RUNS"; status=1; fi; \
+	  elif [ -n "$$reason" ]; then echo "OPEN $$run: fails (pending: $$reason)"; \
+	  else echo "FAIL $$run: fails and signoff/pending has no row bench_$$run"; status=1; fi; \
+	done; exit $$status
+
 $(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_MISS_RUNS)): sim-verilator-%: $(SIM_VERILATOR)
 	mkdir -p $(SIM_BUILD)/verilator/runs
 	/usr/bin/time -f '%e s' -o $(SIM_BUILD)/verilator/runs/$*.time $(SIM_VERILATOR) +test=$* \
