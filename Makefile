@@ -15,12 +15,14 @@ include tools/checks.mk
 .PHONY: test model-test cases stage-check flat-timing pictures handoff pin-order
 
 # TESTS
-# The bench runs keep going after a failure, so that the closing line counts them all.
+# The bench runs keep going after a failure, so that the closing line counts them all. The runs
+# that the design fails are then judged against the pending list.
 test: model-test
 	@$(MAKE) --no-print-directory -k sim-verilator-all; \
 	passed=$$(grep -lx 'BENCH PASS' $(SIM_RUNS:%=$(SIM_BUILD)/verilator/runs/%.log) 2>/dev/null | wc -l); \
 	echo "bench: $$passed passed, $$(( $(words $(SIM_RUNS)) - passed )) failed"; \
 	[ $$passed -eq $(words $(SIM_RUNS)) ]
+	@$(MAKE) --no-print-directory sim-misses
 
 model-test:
 	$(PYTHON) -m pytest -q tests

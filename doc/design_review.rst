@@ -7,8 +7,9 @@ through it: area and pin counts against the floorplan, timing budgets across the
 partition boundary, clocks, resets and the design's own hazards. Each row below
 is a case that held, with its fix as it now stands in *Nordend-RFC
 specification* and the run or check that covers it. Rows R1 to R13 come from the
-first review of the plan, rows S1 to S5 from a second one and rows T1 to T4 from
-the review of release 1.1's plan. Bench runs are named by their ``+test`` name.
+first review of the plan, rows S1 to S5 from a second one, rows T1 to T4 from
+the review of release 1.1's plan, and rows U1 and U2 from a count of the fetch
+latency and the credit loops against the RTL. Bench runs are named by their ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,8 @@ the review of release 1.1's plan. Bench runs are named by their ``+test`` name.
      - 24 credits and packer entries a bank against a loop of 13 cycles plus the
        wait for the second half.
      - ``workload`` (four ports on distinct banks sending full words),
-       ``packer`` (pairing limit at five timeouts on every bank)
+       ``packer`` (pairing limit at five timeouts on every bank),
+       ``partner_late`` (partners 10 and 11 cycles late)
 
    * - T1
      - The keep-out opened in the top's abstract was still useless to the chip.
@@ -226,6 +228,30 @@ the review of release 1.1's plan. Bench runs are named by their ``+test`` name.
      - The partition's set is sized from the headroom: 24 clusters and the ring
        flop, 34.3 um2, with the hold repair's 13 buffers (0.95 um2) counted in.
      - utilization in the floorplan check (62.5 % routed)
+   * - U1
+     - Two ports whose requests meet on one bank are both accepted at their
+       handshakes, and the one that waits returns 13 cycles after its
+       handshake, 19 for the last of eight. The latency was counted from the
+       grant, so the latency run never saw the wait.
+     - serious
+     - None in this design. A ready that falls in the cycle of a conflicting
+       request is a path from the other ports' inputs to ``fetch_ready`` with
+       53 ps under the 300 ps port delays, against at least 95 ps of logic and
+       57 ps of wire. The specification's Conflicts section states the 13 to 19
+       cycles.
+     - ``conflict_latency`` (fails, listed as a miss), ``latency`` timed from
+       the handshake on all 64 pairs
+   * - U2
+     - The writeback credit loop was 15 cycles, not 13, because the packer held
+       a block four registers before its credits left. Partners 10 or 11 cycles
+       late cut a bank below one block a cycle (3808 and 3668 blocks per 1000
+       cycles on four banks).
+     - moderate
+     - A leader launches in the cycle it pairs and ``wb_credit`` is loaded from
+       the launch, so the loop is 13 cycles. The fill loop was overstated (8
+       cycles, not about 10), and the drain loop is 7 cycles as stated.
+     - ``partner_late`` (4000 blocks and 1000 full beats per 1000 cycles at
+       partner gaps of 4, 10 and 11)
 
 Where a row names the final netlist, flat timing or a signed-off figure, the
 run is named in the README and in the run records.

@@ -45,7 +45,9 @@ Port                Dir  Width  Description
                                 arbiters, independent of ``fetch_valid``
 ``fetch_req``       in   320    port p at ``[40p+39:40p]``
 ``fetch_rvalid``    out  8      high for one cycle, in cycle G + 12 of each
-                                granted request
+                                granted request, 12 cycles after the
+                                handshake without a conflict and up to 19
+                                with one
 ``fetch_rdata``     out  2560   port p at ``[320p+319:320p]``, zero while
                                 ``fetch_rvalid[p]`` is low
 ==================  ===  =====  ================================================
@@ -289,7 +291,8 @@ resource. Where the order is free, a testbench must accept every order.
    * - Two fetch ports on one bank in one cycle
      - The bank's arbiter grants the first port at or after its pointer. The
        other keeps its request with ``fetch_ready`` low and is granted within 7
-       cycles. Each return comes exactly 12 cycles after its own grant.
+       cycles. Each return comes exactly 12 cycles after its own grant, so the
+       waiting port's return comes 13 to 19 cycles after its handshake.
    * - Fetch and fill on one macro in one cycle
      - The fetch reads. The fill word stays in the fill buffer and is written in
        a later cycle in which that macro has no fetch. Fill words for the same

@@ -181,7 +181,10 @@ Pipeline
 
 ``fetch_rvalid[p]`` is high in cycle G + 12 with the 320 pixels, for every
 port-bank pair and every request, and ``fetch_rdata[p]`` is zero whenever
-``fetch_rvalid[p]`` is low. Each row of the table is one cycle, ending in the
+``fetch_rvalid[p]`` is low. Counted from the rising edge that completes the
+handshake, the return comes 12 cycles later when the request is granted in the
+next cycle, and one cycle later for each cycle it waits for its bank
+(Conflicts). Each row of the table is one cycle, ending in the
 register named.
 
 ======  ============  ==========================================================
@@ -214,10 +217,22 @@ a full cycle from a local register.
 Conflicts
 ---------
 
-A conflict stalls at the request register (``fetch_ready`` low) and never
-stretches the return. Because the pointer moves past each granted port, a
-waiting request is passed over at most once by each other port and is granted
-within 7 cycles.
+Requests that meet on one bank are all accepted at their handshakes. The bank
+grants one, and each other waits in its register with ``fetch_ready`` low, so
+its port sends nothing further. Because the pointer moves past each granted
+port, a waiting request is passed over at most once by each other port and is
+granted within 7 cycles. Its return comes 12 cycles after its grant, which is 13
+to 19 cycles after its handshake. A fixed 12 cycles from the handshake is
+therefore not met under a conflict.
+
+Meeting it would need ``fetch_ready[p]`` low in the cycle in which another port
+presents a request for the same bank, a path from the other ports'
+``fetch_valid`` and bank bits to ``fetch_ready``. Under the fetch ports' 300 ps
+input and output delays that path has 673.4 - 300 - 300 - 20 = 53 ps. The
+compare and pick alone took 180 ps at SLVT after synthesis, and 95 ps as a
+hand-mapped bound of four gates, and the bank bits of the farthest port sit
+77 um from the ``fetch_ready`` pins, about 57 ps more with one buffer. The ready
+therefore stays a function of the request registers.
 
 Error requests
 --------------
@@ -290,12 +305,13 @@ core is out of reset and both banks of the next beat's column have a credit, or
 while the engine is discarding. The bank returns a credit (``fill_credit``) for
 each word written into a macro.
 
-The credit loop is about 10 cycles: R input register, fill register in the hub,
-band register, partition input register, fill buffer, macro write, credit
-output register, band register, counter and the registered ready. Beats rotate
-over the four columns, so at one beat a cycle each bank receives one word every
-4 cycles, about 3 words within the loop. Four credits cover that with one spare
-for a write held off by a fetch.
+The credit loop is 8 cycles: registered ready, R input register, fill register
+in the hub, band register, partition input register, fill buffer head, macro
+write with the credit output register, and the band register, whose credit the
+next ready takes without waiting for the counter. Beats rotate over the four
+columns, so at one beat a cycle each bank receives one word every 4 cycles, 2
+words within the loop. Four credits cover that with two spare for writes held
+off by fetches.
 
 Fetch beats fill on a macro. The fill buffer writes a word as soon as its macro
 has no fetch in that cycle. Words for the same macro are written in the order
@@ -363,11 +379,14 @@ With 6 encoder stages the credit loop is 13 cycles for a block whose partner
 is already waiting:
 crossbar register, band register, partition input register, six encoder
 stages, packer entry, partition output register, band register and the counter.
-At one block a bank a cycle a bank therefore needs 13 credits, plus one for each
-cycle the first half of a word waits for its partner. A port that sends both
-blocks of a word back to back needs 14. With 24 a bank sustains one block a
-cycle while a partner arrives up to 11 cycles late, so four ports on four
-distinct banks reach 4 blocks a cycle.
+The packer launches the word in the cycle after the second block's entry and
+loads ``wb_credit`` from the launch. At one block a bank a cycle a bank
+therefore needs 13 credits, plus one for each cycle the first half of a word
+waits for its partner. A port that sends both blocks of a word back to back
+needs 14. With 24 a bank sustains one block a cycle while a partner arrives up
+to 11 cycles late. Four ports on four distinct banks reach 4 blocks a cycle
+when the words of banks 2k and 2k+1 arrive as partners, since only partner
+words share a beat (Drain merge).
 
 Encoder and packer
 ------------------
