@@ -45,6 +45,33 @@ repair_timing -setup -setup_margin 10
 unset_path_exceptions -setup -to [all_outputs]
 foreach inst $output_cells { $inst setDoNotTouch 0 }
 puts "eco: [llength $output_cells] cells on output paths held through the setup repair"
+
+# INPUT CAPTURE SKEW
+# An AXI input path can be no more than the wire across a partition row and the port buffers,
+# and then the repair above has nothing to size. A register that such a path still reaches with
+# less than the 5 ps aimed for takes one buffer ahead of its clock pin, about 20 ps at SS, where
+# its own paths keep 5 ps and the input's hold 10 ps after it. The register then still lies within
+# the sign-off window of port registers around the mean clock arrival.
+set capture_delay 20.0
+set capture_buffers 0
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max 5] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $clock_pin]} continue
+    set room_out [get_property [lindex [find_timing_paths -from $clock_pin -path_delay max] 0] slack]
+    set room_hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    if {$room_out < $capture_delay + 5 || $room_hold < $capture_delay + 10} {
+        puts [format "eco: %s reads %.1f ps from an input, with %.1f ps after it and %.1f ps of hold" \
+            $name [get_property $path_end slack] $room_out $room_hold]
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -buffer_name clkbuf_capture_delay
+    incr capture_buffers
+}
+puts "eco: $capture_buffers registers of input paths clocked one buffer later"
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3
 set_dont_use $hold_cells
