@@ -2,7 +2,7 @@ Fetch latency under bank conflicts
 ==================================
 
 Runs ``conflict_latency_1`` (the bench's ``conflict_latency`` run on the RTL
-at commit ``9616237``) and ``fetch_ready_conflict_1`` (a timing experiment on
+at commit ``9616237``) and ``ready_timing_1`` (a timing experiment on
 the ready logic that a fixed latency from the handshake would need).
 
 The latency run timed every return from its grant, and the grant of a request

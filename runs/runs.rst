@@ -114,6 +114,18 @@ spare_trial_2        99118a0   both         spare trial      --        --       
 handoff_5            99118a0+  both         hand-off views   --        --        --         --        --      --
 top_partial_2        99118a0+  nordend_rfc  sign-off, part   --        --        --         --        --      --
 top_partial_3        5a00c97   nordend_rfc  sign-off, part   --        --        --         --        --      --
+partner_late_1       9616237   both         bench, RTL       --        --        --         --        --      --
+conflict_latency_1   9616237   both         bench, RTL       --        --        --         --        --      --
+ready_timing_1       --        --           timing test      -128.1    --        --         --        --      --
+partner_late_2       5ee76e3   both         bench, RTL       --        --        --         --        --      --
+route_5              5ee76e3   rfc_bank     routed           +0.0      0         +7.1       0         0       6,448
+route_top_39         5ee76e3   nordend_rfc  routed, ECO      -3.4      -0.007    +7.4       0         0       --
+route_top_40         5ee76e3+  nordend_rfc  routed, ECO      -3.5      --        +7.7       0         0       --
+route_top_41         6ed7d61   nordend_rfc  routed, ECO      +5.2      0         +7.7       0         0       --
+flat_9               6ed7d61   both, flat   func SS/FF       +3.2      0         +7.1       --        --      --
+bank_full_7          6ed7d61   rfc_bank     full sign-off    +10.9     0         +6.4       --        0       6,448
+top_full_7           6ed7d61   nordend_rfc  full sign-off    +5.2      0         +7.7       --        0       21,810
+gatesim_final_7      6ed7d61   both         bench, netlist   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -144,12 +156,17 @@ wider lanes for the AXI ready inputs* (``route_top_29`` to ``route_top_32``),
 (``bank_full_5`` to ``top_release_2``, on a clean clone), *Surviving mutants
 and the bench* (``mutants_1``, ``top_bench_1``, ``top_mutants_1`` and
 ``bank_mutants_1``), *Bench run time* (``bench_time_1``, ``top_bench_2`` to
-``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``) and *Release 1.1
+``top_bench_4``, ``top_mutants_2`` and ``bank_mutants_2``), *Release 1.1
 layout: closed abstract, monitor lane, spares and partition hold*
 (``route_top_33`` to ``route_top_38``, ``spare_exp_1``, ``hold_1``, ``route_4``,
 ``bank_timing_2``, ``bank_full_6``, ``flat_7``, ``flat_8``, ``gatesim_final_5``,
 ``gatesim_final_6``, ``spare_trial_1``, ``spare_trial_2``, ``handoff_4``,
-``handoff_5``, ``top_partial_1``, ``top_partial_2`` and ``top_partial_3``). ``handoff_1`` to
+``handoff_5``, ``top_partial_1``, ``top_partial_2`` and ``top_partial_3``), *Fetch
+latency under bank conflicts* (``conflict_latency_1`` and ``ready_timing_1``),
+*Writeback credit loop* (``partner_late_1`` and ``partner_late_2``) and *Layout
+with the 13-cycle writeback credit loop* (``route_5``, ``route_top_39`` to
+``route_top_41``, ``flat_9``, ``bank_full_7``, ``top_full_7`` and
+``gatesim_final_7``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;
