@@ -8,65 +8,52 @@ blocks from four writeback ports on their way to memory through one 256-bit AXI4
 manager. It is built in ASAP7 at 1.485 GHz as eight copies of the hardened bank
 partition `rfc_bank` around the top `nordend_rfc`.
 
-![The top as routed in run route_top_38: partitions with their SRAMs, the monitor keep-out with its halo and lane, the spare cell clusters, the band's cell density and the pins of each side](runs/nordend_rfc_route_38.png)
+![The top as routed in run route_top_41: partitions with their SRAMs, the monitor keep-out with its halo and lane, the spare cell clusters, the band's cell density and the pins of each side](runs/nordend_rfc_route_41.png)
 
 ## Targets and results
 
-Both levels are signed off, and release 1.0 is commit 5881dd6. On a clean
-clone of that commit, `make signoff` ran in one piece (2 h 57 min): the flow
-rebuilt both layouts, the sign-off command passed in full with `--record` on
-the partition (bank_full_5) and on the top (top_full_6), and every own check
-passed. `make release-bars` then passed at both levels in the same clone
-(bank_release_3 and top_release_2). `signoff/pending` is empty. The release
-record is *Release 1.0* in `runs/`.
+Both levels are signed off at commit 6ed7d61, on the layouts of route_5 (the
+partition) and route_top_41 (the top). `make signoff` ran at that commit in
+the working build, whose flow was up to date: the sign-off command passed in
+full with `--record` at both levels (bank_full_7 and top_full_7), and every own
+check passed. `signoff/pending` holds one row of
+the project's own, `bench_conflict_latency`, which no sign-off check reads:
+requests that meet on one bank return later than 12 cycles after their
+handshakes (see the latency row and Open below). Release 1.0 is commit 5881dd6,
+with its record *Release 1.0* in `runs/`; no later release is cut.
 
-Each figure names its run and commit, and `runs/` holds the records. The
-partition's layout is that of route_3 (commit acd979a) throughout, with its GDS
-written without time stamps since commit cdfc36e; the top's is route_top_32
-(commit b519045). The clean clone of the release rebuilt both byte for byte.
+Each figure names its run and commit, and `runs/` holds the records.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +7.3 ps in the sign-off command, both modes, SS, TT and FF | bank_full_5, 5881dd6 |
-| | `nordend_rfc`: +7.3 ps at SS in the sign-off command (`axi_arready` into the read address valid register), +64.2 ps at TT and +94.3 ps at FF; the shift mode meets by 2.8 ns. The flow's final report reads the same +7.3 ps | top_full_6, 5881dd6 |
-| Hold, uncertainty 8 ps | `rfc_bank` +1.4 ps; `nordend_rfc` +7.4 ps at FF in the sign-off command, both modes | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
-| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +8.4 ps at SS (+9.7 ps register to register), hold +4.3 ps at FF; every partition copy meets at its boundary | flat_6, 5881dd6 |
-| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways | bench `workload` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
-| Fetch latency 12 cycles, all 64 port-bank pairs | 12 on all 64 pairs, the same two ways | bench `latency` on RTL in CI, 5881dd6; gatesim_final_4, 5881dd6 |
-| SLVT at most 35 % of cells | `rfc_bank` 19.3 %, `nordend_rfc` 9.9 % of the routed top's cells | route_3, acd979a; route_top_32, b519045 |
-| Partition utilisation 62 % (the plan's measure) | 63.0 % routed | route_3, acd979a |
-| Channels at most 12 um | 11.664 um | route_top_32, b519045 |
-| Band wire demand at most 70 % at every cut | 50 to 69 % | route_top_32, b519045 |
-| Layers: partition M1-M6, top M1-M7, M8-M9 supply | partition routed on M1-M6, top on M2-M7 | route_3, acd979a; route_top_32, b519045 |
-| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | route_3, acd979a; route_top_32, b519045; top_full_6, 5881dd6 |
-| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.63 %; top at its bumps 1.66 % on VDD and 1.46 % on VSS (estimates: 3 mW a macro) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
-| Power | partition 34.5 mW on the workload at TT, 28.5 mW of it in the macros; macro 380.0 mW, 104.0 mW in the top's own cells and 276.0 mW in the partitions, 228.0 mW of it in the 32 SRAMs (estimates) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
-| DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
-| Cells: 33,000 a partition, 38,000 top (estimates) | 30,298 and 93,208 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_5, 5881dd6; top_full_6, 5881dd6 |
-| SIGNOFF PASS at both levels | partition: PASS, 28 checks (29 with the release bars); top: PASS, 29 checks (30 with the release bars) | bank_full_5, 5881dd6; bank_release_3, 5881dd6; top_full_6, 5881dd6; top_release_2, 5881dd6 |
+| Core clock 673.4 ps at SS, 5 % OCV, setup uncertainty 20 ps | `rfc_bank`: +10.9 ps in the sign-off command, both modes, SS, TT and FF | bank_full_7, 6ed7d61 |
+| | `nordend_rfc`: +5.2 ps at SS in the sign-off command (the output `axi_awaddr[23]`; +7.8 ps into registers), +58.7 ps at TT and +87.7 ps at FF; the flow's final report reads the same +5.2 ps | top_full_7, 6ed7d61 |
+| Hold, uncertainty 8 ps | `rfc_bank` +6.4 ps; `nordend_rfc` +7.7 ps at FF in the sign-off command, both modes | bank_full_7, top_full_7, 6ed7d61 |
+| Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +3.2 ps at SS (+5.4 ps register to register), hold +7.1 ps at FF; every partition copy meets at its boundary | flat_9, 6ed7d61 |
+| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI; gatesim_final_7, 6ed7d61 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways; 4000 with partners 4, 10 and 11 cycles late on four banks | bench `workload` and `partner_late` on RTL in CI; gatesim_final_7, 6ed7d61 |
+| Fetch latency 12 cycles from the accepted request, all 64 port-bank pairs | 12 cycles after the handshake on all 64 pairs without conflicts, the same two ways. **Missed under conflicts**: requests that meet on one bank return 13 to 19 cycles after their handshakes (12 after their grants) | bench `latency` on RTL in CI; gatesim_final_7, 6ed7d61; `conflict_latency` (listed miss), 9616237 |
+| SLVT at most 35 % of cells | `rfc_bank` 18.5 %, `nordend_rfc` 9.0 % of the routed top's cells | route_5, route_top_41, 6ed7d61 |
+| Partition utilisation 62 % (the plan's measure) | 62.8 % routed, spare cells counted | route_5, 6ed7d61 |
+| Channels at most 12 um | 11.664 um | route_top_41, 6ed7d61 |
+| Band wire demand at most 70 % at every cut | 50 to 68 % routed (67 % placed at channel 1) | route_top_41, 6ed7d61 |
+| Layers: partition M1-M6, top M1-M7, M8-M9 supply | partition routed on M1-M6, top on M2-M7; no top shape inside a partition outline off its pin, none in the monitor lane | route_5, route_top_41, 6ed7d61 |
+| Router violations: none | `rfc_bank` 0; `nordend_rfc` 0 in the flow's check; 0 markers in the sign-off command's check | bank_full_7, top_full_7, 6ed7d61 |
+| Static IR drop 3 % (1.0 % partition, 2.0 % top) | partition 0.56 % on VDD and 0.59 % on VSS; top at its bumps 1.53 % and 1.40 % (estimates: 3 mW a macro) | bank_full_7, top_full_7, 6ed7d61 |
+| Power | partition 35.0 mW on the workload at TT; macro 379.2 mW, 279.9 mW of it in the partitions (estimates) | bank_full_7, top_full_7, 6ed7d61 |
+| DRC and LVS | no DRC marker beyond the stock blocks' on the windows drawn (430 of the top's 2,146), and the traced connectivity clean (the kit has no LVS deck), at both levels | bank_full_7, top_full_7, 6ed7d61 |
+| Cells: 33,000 a partition, 38,000 top (estimates) | 30,245 and 93,505 synthesised, `CANDIDATES` = 4 (see the synthesis record) | bank_full_7, top_full_7, 6ed7d61 |
+| SIGNOFF PASS at both levels | partition: PASS, 28 checks; top: PASS, 29 checks | bank_full_7, top_full_7, 6ed7d61 |
 
-Figures through an SRAM macro rest on its typical-only view or its 3 mW estimate,
-so they are estimates. Setup at the top meets by 7.3 ps at SS, above the 5 ps
-that we aim to keep in hand; the partition's hold margin is 1.4 ps against the
-3 ps aimed for.
+Figures through an SRAM macro rest on its typical-only view or its 3 mW
+estimate, so they are estimates. Setup at the top meets by 5.2 ps at SS, just
+above the 5 ps that we aim to keep in hand; flat timing's +3.2 ps is an output
+path, which its timer reads below the sign-off command.
 
-What was run at commit 5881dd6, on a clean clone: `make signoff` in one
-piece, that is the flow, the full sign-off command at both levels with
-`--record` (bank_full_5 and top_full_6), and the own checks (flat_6, the
-stage and routed floorplan checks, the four-state reset check, the scan shift,
-equivalence and gatesim_final_4); then `make release-bars` (bank_release_3 and
-top_release_2), the hand-off views (handoff_3) and the pin order tables. CI
-passed on the same commit.
+## Changes since release 1.0
 
-## Release 1.1 in progress
-
-Release 1.1 is the next layout revision of both levels, with the RTL and the
-top's outline and pins unchanged. Its layout is built from commit 99118a0
-(partition route_4, top route_top_38, record *Release 1.1 layout* in `runs/`).
-It is not yet released: `make signoff` has not run on a clean clone, the top
-has not had a full run of the sign-off command, and the release bars have not
-run. What changed against release 1.0:
+The outline and the top's pins are those of release 1.0 (`make pin-order`
+reads the top's table unchanged). Both levels were laid out again:
 
 - The partition's abstract (also its hand-off LEF) is closed over the whole
   outline on M1 to M6 and V1 to V5, except each signal pin with the layer's
@@ -81,94 +68,91 @@ run. What changed against release 1.0:
   (specification, section Spare cells; integration notes, section Spare cells).
   `make spare-trial` makes a metal-only change on a copy of each level.
 - The partition repairs hold again on its routed, extracted wires.
+- The packer launches a word in the cycle in which its halves pair, so the
+  writeback credit loop is the 13 cycles that the 24 credits are sized for
+  (record *Writeback credit loop*).
+- The top's ECO clocks a register one buffer later where an AXI input path,
+  which is only wire and port buffers, still misses the 5 ps aim (record
+  *Layout with the 13-cycle writeback credit loop*).
 
-| Figure | Release 1.0 | Release 1.1 layout | Run, commit |
+| Figure | Release 1.0 | Now | Run, commit |
 |---|---|---|---|
-| Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +7.2 / +6.4 ps | bank_full_5, 5881dd6; bank_full_6 (SIGNOFF PASS, 28 checks), ca59dc2 |
-| Top setup at SS / hold at FF, flow's final report | +7.3 / +7.4 ps | +7.1 / +7.4 ps | route_top_32, b519045; route_top_38, 99118a0 |
-| Top in the sign-off command: setup at SS / hold at FF, power (estimate) | +7.3 / +7.4 ps, 380.0 mW | +7.1 / +7.4 ps, 380.6 mW | top_full_6, 5881dd6; top_partial_2 (14 checks, all pass), 99118a0 |
-| Top static drop at the bumps, VDD / VSS (limit 2 %) | 1.66 / 1.46 % | 1.70 / 1.43 % | top_full_6, 5881dd6; top_partial_3, 5a00c97 |
-| Flat timing, setup at SS / hold at FF, every partition copy meeting | +8.4 / +4.3 ps | +7.0 / +7.1 ps | flat_6, 5881dd6; flat_8, 99118a0 |
-| Partition placed cells, cell area (sign-off command) | 39,828, 6,469 um2 | 39,165, 6,423 um2 | bank_full_5, 5881dd6; bank_full_6, ca59dc2 |
-| Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_4, f9ee16f; route_top_38, 99118a0 |
-| Partition utilization (own measure) | 63.0 % | 62.5 % | route_3, acd979a; route_4, f9ee16f |
-| SLVT share: partition, top | 19.3 %, 9.9 % | 18.3 %, 9.4 % | route_3, acd979a, route_top_32, b519045; route_4, f9ee16f, route_top_38, 99118a0 |
-| Partition power on the workload at TT | 34.5 mW | 34.9 mW | bank_full_5, 5881dd6; bank_full_6, ca59dc2 |
-| Top shapes inside partition outlines off their pins | 15,131 | 0 | route_top_32, b519045; route_top_38, 99118a0 |
-| Top shapes in the monitor lane | no lane | 0 | route_top_38, 99118a0 |
-| Top pins against release 1.0's pin order table | -- | equal | route_top_38, 99118a0 |
-| Band demand at channel 1, placed / routed | 69 % routed | 69.3 % / 70.5 % (limit 70 %) | route_top_32, b519045; route_top_38, 99118a0 |
+| Partition setup / hold, sign-off command | +7.3 / +1.4 ps | +10.9 / +6.4 ps | bank_full_5, 5881dd6; bank_full_7, 6ed7d61 |
+| Top setup at SS / hold at FF, sign-off command | +7.3 / +7.4 ps | +5.2 / +7.7 ps | top_full_6, 5881dd6; top_full_7, 6ed7d61 |
+| Top static drop at the bumps, VDD / VSS (limit 2 %) | 1.66 / 1.46 % | 1.53 / 1.40 % | top_full_6, 5881dd6; top_full_7, 6ed7d61 |
+| Top power on the workload at TT (estimate) | 380.0 mW | 379.2 mW | top_full_6, 5881dd6; top_full_7, 6ed7d61 |
+| Flat timing, setup at SS / hold at FF | +8.4 / +4.3 ps | +3.2 / +7.1 ps | flat_6, 5881dd6; flat_9, 6ed7d61 |
+| Partition cell area (sign-off command) | 6,469 um2 | 6,448 um2 | bank_full_5, 5881dd6; bank_full_7, 6ed7d61 |
+| Spare cells: partition, top | none | 290 cells, 34.3 um2; 710 cells, 83.8 um2 | route_5, route_top_41, 6ed7d61 |
+| Partition utilization (own measure) | 63.0 % | 62.8 % | route_3, acd979a; route_5, 6ed7d61 |
+| SLVT share: partition, top | 19.3 %, 9.9 % | 18.5 %, 9.0 % | route_3, acd979a, route_top_32, b519045; route_5, route_top_41, 6ed7d61 |
+| Top shapes inside partition outlines off their pins | 15,131 | 0 | route_top_32, b519045; route_top_41, 6ed7d61 |
+| Top shapes in the monitor lane | no lane | 0 | route_top_41, 6ed7d61 |
+| Band demand at channel 1, routed | 69 % | 68 % | route_top_32, b519045; route_top_41, 6ed7d61 |
+| Writeback rate with partners 11 cycles late (bench `partner_late`) | 3668 blocks per 1000 cycles | 4000 | partner_late_1, 9616237; partner_late_2, 5ee76e3 |
 
 ## RTL freeze
 
-The RTL was frozen at commit acd979a. Since then it took two changes, each
+The RTL was frozen at commit acd979a. Since then it took three changes, each
 named with its reason in its commit: the AXI write slices became two-entry
 queues whose ready inputs reach only control registers, and the writeback skid
 buffers load their free entry on ready (port-register skew in top_full_3); the
 read slot of those slices was then copied once for each 32 output bits, with
 the ready at the last select (`axi_wready` setup in route_top_22 and
-route_top_23). The outline is fixed: the partition is 82.08 x 204.66 um and the
-top 367.632 x 577.800 um, each with its core equal to its die.
+route_top_23); and the packer launches a word in the cycle in which it pairs
+(the writeback credit loop, 5ee76e3). The outline is fixed: the partition is
+82.08 x 204.66 um and the top 367.632 x 577.800 um, each with its core equal
+to its die.
 
 ## Status
 
-Closed at release 1.0 (commit 5881dd6): the specification and review table,
-the reference model, the RTL at full size, the self-checking bench (11 runs,
-passing on RTL and on both levels' netlists; mutants and coverage above the
-bars), constraints for both modes with every crossing listed, synthesis,
-floorplans with the bump-fed grid, placement, clock trees, routing, the top's
-timing ECO, GDS, the partition's rewritten abstract, the flow's final timing
-on the sign-off extraction and timer, sign-off of both levels (SIGNOFF PASS,
-nothing pending), flat timing, the scan shift, the four-state reset check,
-equivalence of both routed netlists, the hand-off views and pin order tables,
-the bench on the final netlists, CI, and the release itself: `make signoff`
-and the release bars on a clean clone, which rebuilt both levels byte for
-byte.
-
-Done for release 1.1 on the layout of commit 99118a0: the closed partition
-abstract and the routed floorplan check that counts top shapes inside the
-outlines, the monitor lane with the top's hand-off abstract open over the
-square and the lane, spare cells at both levels with the metal-only trial,
-partition hold at +6.4 ps, the bench's profile, and the four-state run of the
-packer run (it passes). Flat timing, the scan shift, the four-state reset check
-and equivalence pass on this layout (flat_7 and the own checks in the record
-*Release 1.1 layout*).
+Closed: the specification and review table, the reference model, the RTL at
+full size, the self-checking bench (12 runs, passing on RTL and on both
+levels' netlists; mutants and coverage above the bars), constraints for both
+modes with every crossing listed, synthesis, floorplans with the bump-fed
+grid, placement, clock trees, routing, the top's timing ECO, GDS, the closed
+partition abstract, the monitor lane, spare cells at both levels, sign-off of
+both levels (SIGNOFF PASS), flat timing, the scan shift, the four-state reset
+check, equivalence of both routed netlists, the bench on the final netlists and
+CI. Release 1.0 (5881dd6) was cut with `make signoff` and the release bars on a
+clean clone, and its hand-off views and pin order tables.
 
 Open:
 
-- Release 1.1 is not cut. The layout of commit 99118a0 has passed the
-  sign-off command in full at the partition (bank_full_6) and in part at the
-  top (top_partial_2 and top_partial_3, 20 checks); the top's clocks, timing
-  audit, DRC, routing and mutant checks have not run on it, nor `make signoff`
-  on a clean clone and the release bars.
-- Band wire demand at channel 1 reads 70.5 % on the routed top of
-  route_top_38 against the specification's 70 % (69.3 % placed), so the
-  routed floorplan check, and with it `make signoff`, fails. The cut lies on
-  the memory hub's west edge; global and detailed routing show no overflow and
-  no violation there.
-- The bench's 11 runs take 36.5 to 38.4 s in the sign-off command, against its
-  40 s limit and the 30 s aimed for. 85 % of the simulated cycles wait on
-  register-ring packets at 250 MHz, one at a time, so the time falls much
-  further only with a faster ring clock in some runs or fewer register reads
-  (record *Bench run time*).
+- Fetch latency under bank conflicts misses the requirement of 12 cycles from
+  the accepted request. Requests that meet on one bank are all accepted at
+  their handshakes, and the one that waits returns 13 to 19 cycles after its
+  handshake. Refusing the loser in the same cycle needs `fetch_ready` to follow
+  the other ports' `fetch_valid` and bank bits, a 53 ps path under the 300 ps
+  port delays against at least 95 ps of logic and 57 ps of wire (record *Fetch
+  latency under bank conflicts*; specification, section Conflicts). The bench's
+  `conflict_latency` run shows it, and `make test` keeps it open against its
+  pending row.
+- Four ports on banks whose partner banks (2k and 2k+1) get no words drain far
+  below 4 blocks a cycle: banks 0, 2, 4 and 6 gave 240 blocks per 1000 cycles,
+  because the drain merge holds each word `FLUSH_TIMEOUT` cycles at its head
+  for a partner (specification, sections Writeback crossbar and Drain merge).
+  The bench has no run of that pattern.
+- No release after 1.0 is cut: the hand-off views, the release bars and a
+  release record have not been made for this layout.
 - Setup at the top rests on the wire lanes, which keep other wires at least
   three tracks from the three AXI ready inputs over the partitions; the other
   AXI wires keep one free track on each side, and their slack still moves with
-  the router's choice of the tracks beyond. The ready inputs also move with the
-  placement around their port registers (record *Release 1.1 layout*).
-- Release 1.0 itself keeps the weaknesses that release 1.1 answers: partition
-  hold +1.4 ps, the top's router in the partitions' outer micron, and the
-  top's hand-off abstract closed over the monitor's square.
+  the router's choice of the tracks beyond and with the placement around their
+  port registers. Three AXI input registers take a clock delay buffer from the
+  ECO.
+- Band wire demand at channel 1 is 68 % routed against 70 %; it read 70.5 % on
+  the previous top layout, with the same floorplan.
 - A few partition registers meet the top's ports directly (the ring outputs of
   `u_bank7` and the scan inputs of `u_bank0`); flat timing and the sign-off
   command leave them out of the port budgets' reference.
-- Mutants: each level's draw leaves six survivors (28 of 30 caught over all
-  modules and 16 of 20 in control logic, against bars of 26 and 14). Since
-  the release, the packer run catches one of them (mutant 15 of the top),
-  and the top's check reads 29 of 30 (top_mutants_1).
-  The other eleven show only after counts of 65,536 and more, only from a
-  start state other than the mutant check's, or never under legal stimulus.
-  The record *Surviving mutants and the bench* gives the reason for each.
+- Mutants: the partition's draw leaves six survivors (28 of 30 over all
+  modules, 16 of 20 in control logic), the top's four in control logic (30 of
+  30 and 16 of 20), against bars of 26 and 14. The record *Surviving mutants
+  and the bench* gives the reason for each.
+- The bench's 12 runs took 18.9 s and 23.9 s in the sign-off runs, under the
+  30 s aimed for, on a lightly loaded machine; under load they took up to
+  38 s (record *Bench run time*).
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
   return path's five register stages of 2,560 bits alone are 12,800 flops (see
   the synthesis record).
@@ -180,7 +164,9 @@ The test command, which CI runs:
     make test
 
 It runs the model and check-script tests (pytest) and every bench run in
-Verilator, and closes on a count of passed and failed runs. Other targets:
+Verilator, closes on a count of passed and failed runs, and then runs the bench
+runs that the design fails against their rows in `signoff/pending`
+(`make sim-misses`). Other targets:
 
 | Target | What it does |
 |---|---|
