@@ -81,6 +81,11 @@ need no layout.
        -0.004 ps, one with hold printed as -0.00 ps, one without its hold
        line, and a DRC report with three markers
      - ``python3 -m pytest tests/test_check_stage.py``
+   * - Bench runs the design fails (``make sim-misses``, in ``make test``)
+     - Each run listed as a miss fails and has its row in ``signoff/pending``
+     - ``conflict_latency`` without its row, ``latency`` listed while it
+       passes, and ``workload`` listed as a miss while it passes
+     - ``make sim-misses``, with the list or the row changed by hand
 
 The specification gives no figure for clock skew or insertion delay
 (*Nordend-RFC specification*, Clocks and resets, asks only that the boundary
