@@ -107,3 +107,9 @@ no marker beyond the stock blocks' rules. The scan shift (5 of 5 chains at each
 level), the four-state reset check, the three equivalence proofs, the stage
 checks and the routed floorplan check passed in the same run, and gatesim_final_7
 is its final-netlist bench.
+
+``make signoff`` then ran in one piece on a clean clone of commit ``f1fef91``,
+whose later commits change records only, in 89 minutes. The flow rebuilt both
+levels byte for byte (DEF, GDS, SPEF and netlists), the sign-off command passed
+in full at both levels with the same figures (``bank_full_8`` and
+``top_full_8``, ``runs/signoff.csv`` unchanged), and every own check passed.
