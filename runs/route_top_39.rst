@@ -113,3 +113,13 @@ whose later commits change records only, in 89 minutes. The flow rebuilt both
 levels byte for byte (DEF, GDS, SPEF and netlists), the sign-off command passed
 in full at both levels with the same figures (``bank_full_8`` and
 ``top_full_8``, ``runs/signoff.csv`` unchanged), and every own check passed.
+
+In the same clone ``make release-bars`` then passed at both levels
+(``bank_release_4``: 29 checks, ``top_release_3``: 30 checks, 76 minutes),
+``make handoff`` wrote the 26 files of its manifest (``handoff_6``), and
+``make pin-order`` left the top's table unchanged. The partition's table
+changed: its pins were placed anew with the changed netlist, and 379 of its 850
+pins changed layer or side.
+
+Not made for this layout: a release record, and the integration notes'
+figures, which stay those of release 1.0.

@@ -128,6 +128,9 @@ top_full_7           6ed7d61   nordend_rfc  full sign-off    +5.2      0        
 gatesim_final_7      6ed7d61   both         bench, netlist   --        --        --         --        --      --
 bank_full_8          f1fef91   rfc_bank     full sign-off    +10.9     0         +6.4       --        0       6,448
 top_full_8           f1fef91   nordend_rfc  full sign-off    +5.2      0         +7.7       --        0       21,810
+bank_release_4       f1fef91   rfc_bank     release bars     +10.9     0         +6.4       --        0       6,448
+top_release_3        f1fef91   nordend_rfc  release bars     +5.2      0         +7.7       --        0       21,810
+handoff_6            f1fef91   both         hand-off views   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -168,7 +171,8 @@ latency under bank conflicts* (``conflict_latency_1`` and ``ready_timing_1``),
 *Writeback credit loop* (``partner_late_1`` and ``partner_late_2``) and *Layout
 with the 13-cycle writeback credit loop* (``route_5``, ``route_top_39`` to
 ``route_top_41``, ``flat_9``, ``bank_full_7``, ``top_full_7``,
-``gatesim_final_7``, and ``bank_full_8`` and ``top_full_8`` on a clean clone). ``handoff_1`` to
+``gatesim_final_7``, and ``bank_full_8``, ``top_full_8``, ``bank_release_4``,
+``top_release_3`` and ``handoff_6`` on a clean clone). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The overflow of ``route_top_1`` is that of the incremental route after repair;

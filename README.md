@@ -137,8 +137,11 @@ Open:
   because the drain merge holds each word `FLUSH_TIMEOUT` cycles at its head
   for a partner (specification, sections Writeback crossbar and Drain merge).
   The bench has no run of that pattern.
-- No release after 1.0 is cut: the hand-off views, the release bars and a
-  release record have not been made for this layout.
+- No release after 1.0 is cut. On the clean clone of f1fef91 the release bars
+  passed at both levels (bank_release_4 and top_release_3), `make handoff`
+  rebuilt the 26 hand-off files (handoff_6) and `make pin-order` left the top's
+  table unchanged, but no release record is written, and the integration
+  notes still give release 1.0's figures.
 - Setup at the top rests on the wire lanes, which keep other wires at least
   three tracks from the three AXI ready inputs over the partitions; the other
   AXI wires keep one free track on each side, and their slack still moves with
