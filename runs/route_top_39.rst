@@ -59,8 +59,8 @@ Results
 Figure                                            route_top_38      route_top_41
                                                   (3962fab)         (6ed7d61)
 ================================================  ================  ================
-Partition setup / hold, flow                      met / +7.1 ps     met / +7.1 ps 
-Top setup at SS / hold at FF, flow                +7.1 / +7.4 ps    +5.2 / +7.7 ps  
+Partition setup / hold, flow                      met / +7.1 ps     met / +7.1 ps
+Top setup at SS / hold at FF, flow                +7.1 / +7.4 ps    +5.2 / +7.7 ps
 Band demand at channel 1, placed / routed         69 / 70 %         67 / 68 %
 Band demand at the keep-out and the lane, routed  64 / 68 %         64 / 68 %
 Top shapes inside outlines, in the lane           0, 0              0, 0
@@ -71,6 +71,7 @@ Flat timing, setup at SS / hold at FF             +7.0 / +7.1 ps    +3.2 / +7.1 
 The band demand at channel 1 is back under 70 % with this placement; nothing
 in the floorplan changed, so its margin stays small. Flat timing's worst setup
 path (flat_9) is an output of the top, which its timer reads below sign-off.
+
 Sign-off
 --------
 
@@ -102,11 +103,11 @@ Bench runs, 12 together                        18.9 s           23.9 s
 The partition's mutant survivors are those of the record *Surviving mutants and
 the bench* (8 and 28, and 90, 93, 95 and 108 in control logic). At the top
 every mutant of the main draw is caught, one set aside by the command's rule
-and redrawn, and the control survivors are 91, 97, 100 and 104, as there. DRC ran on 430 of the top's 2,146 windows, with
-no marker beyond the stock blocks' rules. The scan shift (5 of 5 chains at each
-level), the four-state reset check, the three equivalence proofs, the stage
-checks and the routed floorplan check passed in the same run, and gatesim_final_7
-is its final-netlist bench.
+and redrawn, and the control survivors are 91, 97, 100 and 104, as there. DRC
+ran on 430 of the top's 2,146 windows, with no marker beyond the stock blocks'
+rules. The scan shift (5 of 5 chains at each level), the four-state reset
+check, the three equivalence proofs, the stage checks and the routed floorplan
+check passed in the same run, and gatesim_final_7 is its final-netlist bench.
 
 ``make signoff`` then ran in one piece on a clean clone of commit ``f1fef91``,
 whose later commits change records only, in 89 minutes. The flow rebuilt both

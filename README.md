@@ -20,8 +20,8 @@ check passed. On a clean clone of commit f1fef91 (later commits than 6ed7d61
 change records only), `make signoff` then ran in one piece in 89 minutes: the
 flow rebuilt both levels byte for byte, the sign-off command passed in full
 again with the same figures (bank_full_8 and top_full_8), and every own check
-passed. `signoff/pending` holds one row of
-the project's own, `bench_conflict_latency`, which no sign-off check reads:
+passed. `signoff/pending` holds one row of the project's own,
+`bench_conflict_latency`, which no sign-off check reads:
 requests that meet on one bank return later than 12 cycles after their
 handshakes (see the latency row and Open below). Release 1.0 is commit 5881dd6,
 with its record *Release 1.0* in `runs/`; no later release is cut.
@@ -34,9 +34,9 @@ Each figure names its run and commit, and `runs/` holds the records.
 | | `nordend_rfc`: +5.2 ps at SS in the sign-off command (the output `axi_awaddr[23]`; +7.8 ps into registers), +58.7 ps at TT and +87.7 ps at FF; the flow's final report reads the same +5.2 ps | top_full_7, 6ed7d61 |
 | Hold, uncertainty 8 ps | `rfc_bank` +6.4 ps; `nordend_rfc` +7.7 ps at FF in the sign-off command, both modes | bank_full_7, top_full_7, 6ed7d61 |
 | Flat timing across both levels, both modes, against the mean clock arrival at the top's port registers | setup +3.2 ps at SS (+5.4 ps register to register), hold +7.1 ps at FF; every partition copy meets at its boundary | flat_9, 6ed7d61 |
-| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in CI; gatesim_final_7, 6ed7d61 |
-| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways; 4000 with partners 4, 10 and 11 cycles late on four banks | bench `workload` and `partner_late` on RTL in CI; gatesim_final_7, 6ed7d61 |
-| Fetch latency 12 cycles from the accepted request, all 64 port-bank pairs | 12 cycles after the handshake on all 64 pairs without conflicts, the same two ways. **Missed under conflicts**: requests that meet on one bank return 13 to 19 cycles after their handshakes (12 after their grants) | bench `latency` on RTL in CI; gatesim_final_7, 6ed7d61; `conflict_latency` (listed miss), 9616237 |
+| 8 fetch words a cycle | 8000 per 1000 cycles on RTL, and on the top's final netlist with the partition's final netlist in all eight slots | bench `workload` on RTL in bank_full_7 and top_full_7, 6ed7d61; gatesim_final_7, 6ed7d61 |
+| 4 encoded blocks a cycle | 4000 per 1000 cycles, the same two ways; 4000 with partners 4, 10 and 11 cycles late on four banks | bench `workload` and `partner_late` on RTL in bank_full_7 and top_full_7, 6ed7d61; gatesim_final_7, 6ed7d61 |
+| Fetch latency 12 cycles from the accepted request, all 64 port-bank pairs | 12 cycles after the handshake on all 64 pairs without conflicts, the same two ways. **Missed under conflicts**: requests that meet on one bank return 13 to 19 cycles after their handshakes (12 after their grants) | bench `latency` on RTL in bank_full_7 and top_full_7, 6ed7d61; gatesim_final_7, 6ed7d61; conflict_latency_1 (listed miss), 9616237 |
 | SLVT at most 35 % of cells | `rfc_bank` 18.5 %, `nordend_rfc` 9.0 % of the routed top's cells | route_5, route_top_41, 6ed7d61 |
 | Partition utilisation 62 % (the plan's measure) | 62.8 % routed, spare cells counted | route_5, 6ed7d61 |
 | Channels at most 12 um | 11.664 um | route_top_41, 6ed7d61 |
@@ -157,7 +157,7 @@ Open:
   modules, 16 of 20 in control logic), the top's four in control logic (30 of
   30 and 16 of 20), against bars of 26 and 14. The record *Surviving mutants
   and the bench* gives the reason for each.
-- The bench's 12 runs took 18.9 s and 23.9 s in the sign-off runs, under the
+- The bench's 12 runs took 18.9 s and 23.9 s in bank_full_7 and top_full_7, under the
   30 s aimed for, on a lightly loaded machine; under load they took up to
   38 s (record *Bench run time*).
 - The top is about 93,000 cells against the plan's estimate of 38,000; the
