@@ -12,18 +12,18 @@ partition `rfc_bank` around the top `nordend_rfc`.
 
 ## Targets and results
 
-Both levels are signed off at commit 6ed7d61, on the layouts of route_5 (the
-partition) and route_top_41 (the top). `make signoff` ran at that commit in
+The design is not signed off while `bench_conflict_latency` stands in
+`signoff/pending`: fetch latency under bank conflicts misses item 5, Latency,
+of *Nordend-RFC requirements* (see Open). Both levels give SIGNOFF PASS in the
+sign-off command at commit 6ed7d61, on the layouts of route_5 (the partition)
+and route_top_41 (the top). `make signoff` ran at that commit in
 the working build, whose flow was up to date: the sign-off command passed in
 full with `--record` at both levels (bank_full_7 and top_full_7), and every own
 check passed. On a clean clone of commit f1fef91 (later commits than 6ed7d61
 change records only), `make signoff` then ran in one piece in 89 minutes: the
 flow rebuilt both levels byte for byte, the sign-off command passed in full
 again with the same figures (bank_full_8 and top_full_8), and every own check
-passed. `signoff/pending` holds one row of the project's own,
-`bench_conflict_latency`, which no sign-off check reads:
-requests that meet on one bank return later than 12 cycles after their
-handshakes (see the latency row and Open below). Release 1.0 is commit 5881dd6,
+passed; no sign-off check reads the pending row. Release 1.0 is commit 5881dd6,
 with its record *Release 1.0* in `runs/`; no later release is cut.
 
 Each figure names its run and commit, and `runs/` holds the records.
