@@ -905,7 +905,7 @@ def check_band_demand(design, masters, band, lower, square, lane, report):
             supply -= share / pitch * (lane_m4[3] - lane_m4[1])
         share = demand / supply
         report.result(f"band demand at {label}", share <= BAND_DEMAND_LIMIT,
-                      f"x {x:.1f} um: {demand} nets over {supply:.0f} tracks, {100 * share:.0f} %, limit {100 * BAND_DEMAND_LIMIT:.0f} %")
+                      f"x {x:.1f} um: {demand} nets over {supply:.0f} tracks, {100 * share:.1f} %, limit {100 * BAND_DEMAND_LIMIT:.0f} %")
 
 
 def main():
