@@ -5,8 +5,10 @@ Runs ``route_5`` (the partition with the changed packer, commit ``5ee76e3``),
 ``route_top_39`` to ``route_top_41`` (the top laid out again on it),
 ``flat_9``, ``bank_full_7`` and ``top_full_7``. Before them, the flow rebuilt
 commit ``3962fab`` on a machine with an empty build folder and gave route_top_38's
-figures again: setup met and hold +7.42 ps at the top, and 70 % band demand at
-channel 1 on the routed top.
+figures again: setup met and hold +7.42 ps at the top, and band demand at
+channel 1 on the routed top that the routed floorplan check, which then printed
+whole percent, gave as 70 %. route_top_38 read 70.5 % there (3,676 nets over
+5,216 tracks), over the specification's 70 %.
 
 The packer change (record *Writeback credit loop*) changes the partition's
 netlist, so both levels were laid out again from synthesis by the committed
@@ -61,7 +63,7 @@ Figure                                            route_top_38      route_top_41
 ================================================  ================  ================
 Partition setup / hold, flow                      met / +7.1 ps     met / +7.1 ps
 Top setup at SS / hold at FF, flow                +7.1 / +7.4 ps    +5.2 / +7.7 ps
-Band demand at channel 1, placed / routed         69 / 70 %         67 / 68 %
+Band demand at channel 1, placed / routed         69.3 / 70.5 %     67.2 / 68.1 %
 Band demand at the keep-out and the lane, routed  64 / 68 %         64 / 68 %
 Top shapes inside outlines, in the lane           0, 0              0, 0
 SLVT share, partition / top                       18.3 / 9.4 %      18.5 / 9.0 %
