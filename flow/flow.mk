@@ -112,7 +112,9 @@ $(BANK_FINAL)/rfc_bank_%.lib: $(BANK_FINAL)/views_%.fingerprint
 # The top then reaches a pin only straight down its own track from outside the edge, and lays no
 # wire or via beside the partition's own (run route_top_28 had 1,395 top nets more than 84 nm
 # inside an outline). Each pin runs one database unit in under the obstruction behind it, since a
-# pin that ends exactly at an obstruction reads as an end-of-line fault.
+# pin that ends exactly at an obstruction reads as an end-of-line fault. The supply metal that
+# stands past the outline (half of each edge rail and of its vias, up to 23 nm) is obstructed as
+# drawn, so that the top keeps its spacing to it.
 ABSTRACT_EDGE := 1.0
 $(BANK_DIR)/abstract/rfc_bank.lef: $(BANK_FINAL)/rfc_bank.lef $(BANK_DIR)/final.def scripts/partition_abstract.py
 	@mkdir -p $(@D)

@@ -828,6 +828,27 @@ def complement(outline, holes):
     return [piece for run in merged.values() for piece in run]
 
 
+def merge_rows(rects):
+    """Rectangles of one height and row joined where they touch along x, and those inside another dropped."""
+    rows = defaultdict(list)
+    for rect in rects:
+        rows[(rect[1], rect[3])].append((rect[0], rect[2]))
+    joined = []
+    for (low, high), spans in rows.items():
+        spans.sort()
+        left, right = spans[0]
+        for x1, x2 in spans[1:]:
+            if x1 <= right:
+                right = max(right, x2)
+            else:
+                joined.append((left, low, right, high))
+                left, right = x1, x2
+        joined.append((left, low, right, high))
+    return sorted(rect for rect in joined
+                  if not any(other != rect and other[0] <= rect[0] and other[1] <= rect[1]
+                             and rect[2] <= other[2] and rect[3] <= other[3] for other in joined))
+
+
 def pin_side(rect, outline):
     """The edge that a pin's shape stands on, as the inward unit step in x and y."""
     sides = []
@@ -932,10 +953,31 @@ def rebuild(abstract, layout):
             if net != owner and overlap(rect, pin):
                 raise AbstractError(f"{layer} shape {rect} of net {net} overlaps the pin of net {owner}")
 
+    # METAL PAST THE OUTLINE
+    # The supply rails on the north and south edges lie on the outline's line, so half of each
+    # rail, and of each via that joins it to a strap, stands outside: up to 17 nm on M3 and 23 nm
+    # on M5. The top's router knows the partition only by this abstract, so the part of each such
+    # shape outside the outline is an obstruction as drawn, and the top keeps its spacing to the
+    # metal that is there; the outline's obstruction covers the rest. Only supply metal may stand
+    # outside: a signal's, or a cell's pin other than its supply, fails.
+    beyond = defaultdict(set)
+    for net, layer, rect in layout.shapes:
+        if rect is None or not (rect[0] < outline[0] or rect[1] < outline[1]
+                                or rect[2] > outline[2] or rect[3] > outline[3]):
+            continue
+        if net not in supply_nets:
+            raise AbstractError(f"{layer} shape {rect} of {'no net' if net is None else 'net ' + net} "
+                                f"stands past the outline {outline}")
+        if layer not in closed:
+            raise AbstractError(f"{layer} shape {rect} of net {net} stands past the outline on a layer "
+                                "that the abstract leaves open")
+        beyond[layer].update(subtract(rect, outline))
+
     # OBSTRUCTIONS
     obstructions = {}
     for layer in closed:
-        obstructions[layer] = complement(outline, [rect for rect, _ in openings.get(layer, [])]) + sorted(kept[layer])
+        obstructions[layer] = complement(outline, [rect for rect, _ in openings.get(layer, [])]) \
+            + sorted(kept[layer]) + merge_rows(beyond[layer])
     for layer, rects in abstract.obstructions.items():
         if types.get(layer) not in ("ROUTING", "CUT"):
             obstructions[layer] = list(rects)

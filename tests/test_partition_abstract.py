@@ -126,3 +126,23 @@ def test_unknown_via_fails(tmp_path):
     result, _ = generate(tmp_path, layout=layout)
     assert result.returncode != 0
     assert "via VIA12_WIDE is defined neither" in result.stderr
+
+
+def test_supply_metal_past_the_outline_is_obstructed(tmp_path):
+    layout = edited(tmp_path, CASES / "block.def", "+ ROUTED M2 100 + SHAPE STRIPE ( 0 550 ) ( 4000 550 ) ;",
+                    "+ ROUTED M2 100 + SHAPE STRIPE ( 0 550 ) ( 4000 550 )\n"
+                    "      NEW M2 36 + SHAPE FOLLOWPIN ( 0 4000 ) ( 4000 4000 ) ;")
+    result, output = generate(tmp_path, layout=layout)
+    assert result.returncode == 0, result.stderr
+    obstructions = partition_abstract.Abstract(output).obstructions
+    assert um(0, 4, 4, 4.018) in obstructions["M2"]
+    assert covered(obstructions["M2"], *um(2, 4.01)) and not covered(obstructions["M2"], *um(2, 4.018))
+
+
+def test_signal_metal_past_the_outline_fails(tmp_path):
+    layout = edited(tmp_path, CASES / "block.def", "+ ROUTED M3 ( 2000 2000 ) ( * 3200 )",
+                    "+ ROUTED M3 ( 3990 2000 ) ( 4100 * )")
+    result, output = generate(tmp_path, layout=layout)
+    assert result.returncode != 0
+    assert "of net n2 stands past the outline" in result.stderr
+    assert not output.exists()
