@@ -12,7 +12,7 @@ include flow/spare_trial.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: test model-test cases stage-check flat-timing pictures handoff pin-order
+.PHONY: test model-test cases stage-check flat-timing metal-spacing pictures handoff pin-order
 
 # TESTS
 # The bench runs keep going after a failure, so that the closing line counts them all. The runs
@@ -66,6 +66,20 @@ $(FLAT_DIR)/%.summary.rpt: $(FLAT_INPUTS)
 	$(call layout,flow/flat_timing.tcl,$(FLAT_DIR),flat.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
 		BANK_LAYOUT=$(BANK_DIR) TOP_LAYOUT=$(TOP_DIR))
 
+# METAL SPACING
+# Every gap on M1, M2 and M3 in both levels' GDS against the kit's 18 nm, over the whole die and
+# through the cell hierarchy. The sign-off command's deck drops the gaps at short edges, such as a
+# wire's end, and reads only sampled windows of the top. Each level's gaps are listed in
+# build/LEVEL/final.spacing.rpt.
+METAL_SPACING_GDS := $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds
+
+metal-spacing: $(METAL_SPACING_GDS) scripts/check_metal_spacing.py
+	@status=0; \
+	for gds in $(METAL_SPACING_GDS); do \
+		$(PYTHON_EXE) scripts/check_metal_spacing.py $$gds --report $${gds%.gds}.spacing.rpt || status=1; \
+	done; \
+	exit $$status
+
 # PICTURES
 # Floorplan pictures for the README and the run records: partitions, SRAMs, the keep-out, cell
 # density and pins, drawn by KLayout without a window. The supply straps are left out.
@@ -92,7 +106,8 @@ $(BUILD_DIR)/pictures/nordend_rfc.png: $(TOP_DIR)/final.def $(BANK_DIR)/final.de
 signoff: flow
 	signoff run signoff/rfc_bank.toml -j 8 --record
 	signoff run signoff/nordend_rfc.toml -j 8 --record
-	$(MAKE) -k stage-check routed-floorplan-check flat-timing reset-x-check scan-check equivalence gatesim-final
+	$(MAKE) -k stage-check routed-floorplan-check metal-spacing flat-timing reset-x-check scan-check equivalence \
+		gatesim-final
 
 # RELEASE BARS
 # The sign-off command with the release bars at each level, each into a folder of its own, on

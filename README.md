@@ -179,6 +179,7 @@ runs that the design fails against their rows in `signoff/pending`
 |---|---|
 | `make flow` | synthesis, floorplan, grid, scan, placement, clock tree, routing, the top's timing ECO, final extraction and reports, and GDS of both levels, the partition's views and abstract, and the floorplan check |
 | `make stage-check` | setup slack of each level's placement and routing, and hold slack and router markers of its routing |
+| `make metal-spacing` | every gap on M1 to M3 in both levels' GDS against the kit's 18 nm, over the whole die, where the sign-off command's deck reads sampled windows and leaves out gaps at short edges |
 | `make equivalence` | proves the routed netlist of each level equal to its RTL |
 | `make flat-timing` | both levels' routed netlists timed together in both modes, with each partition copy's boundary slack and the clock figures |
 | `make scan-check`, `make reset-x-check` | the scan shift through every chain, and the four-state reset check |
