@@ -52,7 +52,8 @@ stage-check:
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one session for each mode and corner, every
 # partition copy by its instance path: SS for setup, FF for hold. The check fails on any
-# negative slack of the four runs and gives the copies' boundary slack and the clock tree's figures.
+# negative slack of the four runs that signoff/pending does not list, and gives the copies'
+# boundary slack and the clock tree's figures.
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
 FLAT_INPUTS := $(BANK_DIR)/final.v $(BANK_CORNER_VIEWS) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \

@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
-"""Fail on any negative slack of the flat timing runs, and give their figures as tables."""
+"""Fail on any negative slack of the flat timing runs unless the pending list names it, and give their figures as tables."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from check_floorplan import read_pending  # noqa: E402
 
 RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 HANDOFF = [("func", "setup", "SS"), ("func", "hold", "FF"), ("shift", "setup", "SS"), ("shift", "hold", "FF")]
@@ -54,10 +59,17 @@ def slack_failure(label, value):
     return f"{label}: {value:+.2f} ps" if value < 0 else None
 
 
+def pending_key(label):
+    """Pending key of a figure, such as flat_func_SS_setup_output."""
+    return "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", label).strip("_")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summaries", nargs="+", help="summary reports of the flat runs")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"))
     arguments = parser.parse_args()
+    pending = {key: reason for key, reason in read_pending(arguments.pending).items() if key.startswith("flat_")}
 
     failures = []
     runs = {}
@@ -118,11 +130,26 @@ def main():
 
     print("Skew and insertion delay are given, not judged: the specification sets no figure for them.")
 
+    # A figure that the pending list names is open, not failed; a row under which nothing fails
+    # must be removed.
     failures = [failure for failure in failures if failure]
+    opened, used = [], set()
+    for failure in list(failures):
+        key = pending_key(failure.split(": ", 1)[0])
+        if key in pending:
+            failures.remove(failure)
+            opened.append(f"{key}: {failure} (pending: {pending[key]})")
+            used.add(key)
+    failures += [f"pending row {key}: nothing fails under it, so the row must be removed"
+                 for key in pending if key not in used]
     print()
+    for item in opened:
+        print(f"OPEN {item}")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"flat timing: {'FAIL' if failures else 'PASS'}, {len(runs)} runs, {len(failures)} failures")
+    verdict = "FAIL" if failures else "OPEN" if opened else "PASS"
+    print(f"flat timing: {verdict}, {len(runs)} runs, {len(failures)} failures, "
+          f"{len(opened)} open")
     return 1 if failures else 0
 
 

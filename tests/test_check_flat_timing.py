@@ -22,7 +22,7 @@ def summary(mode, corner):
     return "\n".join(lines) + "\n"
 
 
-def run(tmp_path, edit=None, runs=RUNS):
+def run(tmp_path, edit=None, runs=RUNS, pending=""):
     paths = []
     for mode, corner in runs:
         text = summary(mode, corner)
@@ -32,13 +32,15 @@ def run(tmp_path, edit=None, runs=RUNS):
         path = tmp_path / f"{mode}.{corner}.summary.rpt"
         path.write_text(text)
         paths.append(path)
-    return subprocess.run([sys.executable, SCRIPT, *paths], capture_output=True, text=True)
+    rows = tmp_path / "pending"
+    rows.write_text(pending)
+    return subprocess.run([sys.executable, SCRIPT, *paths, "--pending", rows], capture_output=True, text=True)
 
 
 def test_met_runs_pass(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
-    assert "flat timing: PASS, 4 runs, 0 failures" in result.stdout
+    assert "flat timing: PASS, 4 runs, 0 failures, 0 open" in result.stdout
 
 
 def test_negative_output_hold_fails(tmp_path):
@@ -81,3 +83,26 @@ def test_missing_summary_file_fails(tmp_path):
     result = subprocess.run([sys.executable, SCRIPT, tmp_path / "func.SS.summary.rpt"], capture_output=True, text=True)
     assert result.returncode == 1
     assert "func.SS.summary.rpt: missing" in result.stdout
+
+
+def test_pending_miss_is_open(tmp_path):
+    result = run(tmp_path, (("func", "SS"), "slack setup output 4.26", "slack setup output -0.05"),
+                 pending="flat_func_SS_setup_output  output 0.05 ps short\n")
+    assert result.returncode == 0, result.stdout
+    assert "OPEN flat_func_SS_setup_output: func SS setup output: -0.05 ps (pending: output 0.05 ps short)" \
+        in result.stdout
+    assert "flat timing: OPEN, 4 runs, 0 failures, 1 open" in result.stdout
+
+
+def test_miss_beside_a_pending_one_fails(tmp_path):
+    result = run(tmp_path, (("func", "SS"), "slack setup output 4.26", "slack setup output -0.05"),
+                 pending="flat_func_SS_setup_all  all paths short\n")
+    assert result.returncode == 1
+    assert "FAIL func SS setup output: -0.05 ps" in result.stdout
+
+
+def test_pending_row_without_a_miss_fails(tmp_path):
+    result = run(tmp_path, pending="flat_func_SS_setup_output  output short\nslack_top_final  not this check's\n")
+    assert result.returncode == 1
+    assert "FAIL pending row flat_func_SS_setup_output: nothing fails under it" in result.stdout
+    assert "slack_top_final" not in result.stdout
