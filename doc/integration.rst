@@ -415,8 +415,11 @@ every file.
      - abstract. The partition's is obstructed over its whole outline on M1 to
        M6 and V1 to V5, except each signal pin and the layer's spacing to a
        wide shape beside it (18 nm on M3, 72 nm on M5), and its M6 supply
-       straps. The top's has its M9 straps as VDD and VSS pins and leaves the
-       monitor's square and lane open
+       straps. It also obstructs, as drawn, the supply metal that stands past
+       the outline on the north and south edges: half of each edge rail and of
+       the vias under each M5 strap, up to 17 nm on M3 and 23 nm on M5. The
+       top's has its M9 straps as VDD and VSS pins and leaves the monitor's
+       square and lane open
    * - ``LEVEL.v``
      - netlist without fill, tap and decap cells
    * - ``LEVEL.physical.v``
