@@ -131,6 +131,15 @@ top_full_8           f1fef91   nordend_rfc  full sign-off    +5.2      0        
 bank_release_4       f1fef91   rfc_bank     release bars     +10.9     0         +6.4       --        0       6,448
 top_release_3        f1fef91   nordend_rfc  release bars     +5.2      0         +7.7       --        0       21,810
 handoff_6            f1fef91   both         hand-off views   --        --        --         --        --      --
+metal_spacing_1      3813abb   both         M1-M3 spacing    --        --        --         --        10      --
+drc_seed3_1          3813abb   nordend_rfc  sign-off DRC     --        --        --         --        0       --
+route_top_42         f4b5688   nordend_rfc  routed, ECO      +1.7      0         +7.7       0         0       --
+metal_spacing_2      f4b5688   both         M1-M3 spacing    --        --        --         --        0       --
+top_full_9           f4b5688   nordend_rfc  full sign-off    +1.7      0         +7.7       --        0       21,906
+bank_full_9          f4b5688   rfc_bank     full sign-off    +10.9     0         +6.4       --        0       6,448
+top_full_10          f4b5688   nordend_rfc  full sign-off    +1.7      0         +7.7       --        0       21,906
+flat_10              f4b5688   both, flat   func SS/FF       -0.05     -0.00005  +7.1       --        --      --
+gatesim_final_8      f4b5688   both         bench, netlist   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -168,14 +177,18 @@ layout: closed abstract, monitor lane, spares and partition hold*
 ``gatesim_final_6``, ``spare_trial_1``, ``spare_trial_2``, ``handoff_4``,
 ``handoff_5``, ``top_partial_1``, ``top_partial_2`` and ``top_partial_3``), *Fetch
 latency under bank conflicts* (``conflict_latency_1`` and ``ready_timing_1``),
-*Writeback credit loop* (``partner_late_1`` and ``partner_late_2``) and *Layout
+*Writeback credit loop* (``partner_late_1`` and ``partner_late_2``), *Layout
 with the 13-cycle writeback credit loop* (``route_5``, ``route_top_39`` to
 ``route_top_41``, ``flat_9``, ``bank_full_7``, ``top_full_7``,
 ``gatesim_final_7``, and ``bank_full_8``, ``top_full_8``, ``bank_release_4``,
-``top_release_3`` and ``handoff_6`` on a clean clone). ``handoff_1`` to
+``top_release_3`` and ``handoff_6`` on a clean clone), and *Partition edge
+metal and the top's M3 spacing* (``metal_spacing_1``, ``drc_seed3_1``,
+``route_top_42``, ``metal_spacing_2``, ``top_full_9``, ``bank_full_9``,
+``top_full_10``, ``flat_10`` and ``gatesim_final_8``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
-The overflow of ``route_top_1`` is that of the incremental route after repair;
+The DRC column of ``metal_spacing_1`` and ``metal_spacing_2`` counts gaps under
+18 nm on M1 to M3 in the GDS. The overflow of ``route_top_1`` is that of the incremental route after repair;
 its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes
 that the record describes. The sign-off runs

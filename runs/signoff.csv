@@ -11,19 +11,19 @@ nordend_rfc,bench_partner_late_11_full_beats_per_kcycle,1000
 nordend_rfc,bench_partner_late_4_beats_per_kcycle,1000
 nordend_rfc,bench_partner_late_4_blocks_per_kcycle,4000
 nordend_rfc,bench_partner_late_4_full_beats_per_kcycle,1000
-nordend_rfc,cell_area_um2,21810.5
+nordend_rfc,cell_area_um2,21906.4
 nordend_rfc,core_area_um2,58762.3
 nordend_rfc,die_area_um2,212418
 nordend_rfc,excepted_endpoints,912
 nordend_rfc,exceptions,16
-nordend_rfc,hold_slack_ns,0.007664
+nordend_rfc,hold_slack_ns,0.007725
 nordend_rfc,max_delays_ns,9.6734
 nordend_rfc,period_ns,0.6734
-nordend_rfc,power_mw,379.189
-nordend_rfc,setup_slack_ns,0.005245
+nordend_rfc,power_mw,381.535
+nordend_rfc,setup_slack_ns,0.00172
 nordend_rfc,synth_cells,93505
 nordend_rfc,timed_endpoints,138982
-nordend_rfc,wire_length_um,2.18512e+06
+nordend_rfc,wire_length_um,2.17516e+06
 rfc_bank,bench_coding_error_per_block,5404
 rfc_bank,bench_encoded_blocks_per_kcycle,4000
 rfc_bank,bench_fetch_words_per_kcycle,8000
