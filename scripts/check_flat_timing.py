@@ -59,9 +59,11 @@ def slack_failure(label, value):
     return f"{label}: {value:+.2f} ps" if value < 0 else None
 
 
-def pending_key(label):
-    """Pending key of a figure, such as flat_func_SS_setup_output."""
-    return "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", label).strip("_")
+def pending_key(failure):
+    """Pending key of a negative figure, such as flat_func_SS_setup_output, or None for a failure that
+    is no measured miss (a missing file, run or figure), which no row can hold open."""
+    match = re.fullmatch(r"(.+): -[0-9.]+ ps", failure)
+    return "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", match[1]).strip("_") if match else None
 
 
 def main():
@@ -132,16 +134,16 @@ def main():
 
     # A figure that the pending list names is open, not failed; a row under which nothing fails
     # must be removed.
-    failures = [failure for failure in failures if failure]
-    opened, used = [], set()
-    for failure in list(failures):
-        key = pending_key(failure.split(": ", 1)[0])
+    failed, opened, used = [], [], set()
+    for failure in filter(None, failures):
+        key = pending_key(failure)
         if key in pending:
-            failures.remove(failure)
             opened.append(f"{key}: {failure} (pending: {pending[key]})")
             used.add(key)
-    failures += [f"pending row {key}: nothing fails under it, so the row must be removed"
-                 for key in pending if key not in used]
+        else:
+            failed.append(failure)
+    failures = failed + [f"pending row {key}: nothing fails under it, so the row must be removed"
+                         for key in pending if key not in used]
     print()
     for item in opened:
         print(f"OPEN {item}")

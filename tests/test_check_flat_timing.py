@@ -106,3 +106,11 @@ def test_pending_row_without_a_miss_fails(tmp_path):
     assert result.returncode == 1
     assert "FAIL pending row flat_func_SS_setup_output: nothing fails under it" in result.stdout
     assert "slack_top_final" not in result.stdout
+
+
+def test_missing_figure_under_a_pending_row_fails(tmp_path):
+    result = run(tmp_path, (("func", "SS"), "slack setup input 4.26", "slack setup input none"),
+                 pending="flat_func_SS_setup_input  input short\n")
+    assert result.returncode == 1
+    assert "FAIL func SS setup input: no figure" in result.stdout
+    assert "FAIL pending row flat_func_SS_setup_input: nothing fails under it" in result.stdout
