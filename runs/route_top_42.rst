@@ -4,7 +4,8 @@ Partition edge metal and the top's M3 spacing
 Runs ``metal_spacing_1`` and ``drc_seed3_1`` (the top of commit ``3813abb``,
 whose layouts are those of route_5 and route_top_41), ``route_top_42`` (the top
 laid out again at commit ``f4b5688``), ``metal_spacing_2``, ``top_full_9``,
-``flat_10`` and ``gatesim_final_8`` (on route_top_42).
+``bank_full_9``, ``top_full_10``, ``flat_10`` and ``gatesim_final_8`` (on
+route_5 and route_top_42).
 
 The fault
 ---------
@@ -70,7 +71,7 @@ stands past the outline, as drawn (5,993 obstruction rectangles against
 2,239, most of the new ones V1 cuts; the abstract script fails on any other
 net's metal past the outline). The partition itself is unchanged. With the new
 abstract the top was laid out again from its floorplan by the committed flow
-(route_top_42, 14 minutes at 8 threads).
+(route_top_42; floorplan to ECO took 7 minutes at 8 threads).
 
 Results
 -------

@@ -188,8 +188,8 @@ metal and the top's M3 spacing* (``metal_spacing_1``, ``drc_seed3_1``,
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
 The DRC column of ``metal_spacing_1`` and ``metal_spacing_2`` counts gaps under
-18 nm on M1 to M3 in the GDS. The overflow of ``route_top_1`` is that of the incremental route after repair;
-its first global route had none. A
+18 nm on M1 to M3 in the GDS. The overflow of ``route_top_1`` is that of the
+incremental route after repair; its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes
 that the record describes. The sign-off runs
 ``top_ir_3`` (3.38 % on VDD and 2.45 % on VSS at the bumps, on route_top_10's
