@@ -57,7 +57,7 @@ stage-check:
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_RUNS := func.SS func.FF shift.SS shift.FF
 FLAT_INPUTS := $(BANK_DIR)/final.v $(BANK_CORNER_VIEWS) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
-	constraints/nordend_rfc.func.sdc constraints/nordend_rfc.shift.sdc flow/flat_timing.tcl flow/libraries.tcl
+	constraints/nordend_rfc.func.sdc constraints/nordend_rfc.shift.sdc flow/flat_timing.tcl flow/port_reference.tcl flow/libraries.tcl
 
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%.summary.rpt)
 	$(PYTHON) scripts/check_flat_timing.py $^

@@ -164,7 +164,7 @@ nordend_rfc-route: $(TOP_DIR)/detail.odb
 nordend_rfc-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.summary.rpt
 nordend_rfc-gds: $(TOP_DIR)/final.gds
 
-TOP_SESSION := flow/nordend_rfc.session.tcl flow/libraries.tcl
+TOP_SESSION := flow/nordend_rfc.session.tcl flow/port_reference.tcl flow/libraries.tcl
 
 $(TOP_DIR)/cts.fingerprint: $(TOP_DIR)/place.odb constraints/nordend_rfc.func.sdc flow/nordend_rfc.cts.tcl \
 		flow/partition_clocks.tcl flow/spares.tcl $(TOP_SESSION) $(BANK_CORNER_VIEWS) $(BANK_ABSTRACT) FORCE

@@ -1,7 +1,7 @@
 source flow/nordend_rfc.session.tcl
 source flow/final_outputs.tcl
 source flow/spares.tcl
-open_routed_stage detail.odb $build_dir/detail.spef
+open_routed_stage detail.odb $build_dir/detail.spef 1
 
 # TIMING ECO
 # The repairs before routing counted on global routes, and the extracted wires left setup and
@@ -24,27 +24,34 @@ foreach inst [$block getInsts] {
 # The wires are extracted as sign-off extracts them, so the setup repair aims only for the 5 ps
 # that sign-off keeps in hand, and 5 ps more for the cells and nets that it changes, which it
 # times on estimated wires until the final extraction. The port buffers stay, as they are kept
-# from placement on. The setup repair leaves the outputs and the cells that drive them as they
-# are: this timer reads outputs up to 35 ps below sign-off (record timing_agreement_1). In
-# route_top_25 the repair spent itself on outputs that sign-off passes and stopped at -2.4 ps on
-# two AXI ready inputs, and in route_top_27, with the outputs out of its sight, it slowed the AXI
-# write data outputs by 32 ps.
+# from placement on. The outputs are timed against the harder of the port registers' mean
+# arrival and the sign-off command's reference register (ROUTED STAGES, in the session), so the
+# repair holds every output to the budget that flat timing and the sign-off command judge.
 set hold_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_opt_config {*}$::env(ECO_OPT_ARGS)
 global_route -start_incremental
 repair_design
-set output_cells {}
-foreach cell [get_fanin -to [all_outputs] -only_cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-    $inst setDoNotTouch 1
-    lappend output_cells $inst
+proc report_ports {label} {
+    foreach {side check} {max setup min hold} {
+        set figures {}
+        foreach {name from_to} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+            set path [lindex [find_timing_paths {*}$from_to -path_delay $side -sort_by_slack] 0]
+            lappend figures $name [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
+        }
+        puts "eco: $label, $check: $figures, all [format %.2f [sta::worst_slack -$side]]"
+    }
 }
-set_false_path -setup -to [all_outputs]
+report_ports "before the repair"
 repair_timing -setup -setup_margin 10
-unset_path_exceptions -setup -to [all_outputs]
-foreach inst $output_cells { $inst setDoNotTouch 0 }
-puts "eco: [llength $output_cells] cells on output paths held through the setup repair"
+report_ports "after the setup repair"
+# An AXI input path that is only wire and port buffers gives the repair nothing to size, and while
+# such an input stands as the worst end the repair leaves the others as they are: in a trial on
+# route_top_42 the output axi_wdata[5] stayed at -0.05 ps. A second round takes the inputs out of
+# its sight; the registers that they reach are mended below.
+set_false_path -setup -from [all_inputs -no_clocks]
+repair_timing -setup -setup_margin 10
+unset_path_exceptions -setup -from [all_inputs -no_clocks]
+report_ports "after the setup repair without the inputs"
 
 # INPUT CAPTURE SKEW
 # An AXI input path can be no more than the wire across a partition row and the port buffers,
@@ -75,6 +82,7 @@ puts "eco: $capture_buffers registers of input paths clocked one buffer later"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3
 set_dont_use $hold_cells
+report_ports "after the hold repair"
 
 set locked {}
 foreach inst [$block getInsts] {
