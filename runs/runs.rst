@@ -140,6 +140,11 @@ bank_full_9          f4b5688   rfc_bank     full sign-off    +10.9     0        
 top_full_10          f4b5688   nordend_rfc  full sign-off    +1.7      0         +7.7       --        0       21,906
 flat_10              f4b5688   both, flat   func SS/FF       -0.05     -0.00005  +7.1       --        --      --
 gatesim_final_8      f4b5688   both         bench, netlist   --        --        --         --        --      --
+route_top_43         0bc7b8d   nordend_rfc  routed, ECO      +8.2      0         +7.7       0         0       --
+flat_11              0bc7b8d   both, flat   func SS/FF       +5.4      0         +7.1       --        --      --
+metal_spacing_3      0bc7b8d   both         M1-M3 spacing    --        --        --         --        0       --
+top_slack_1          0bc7b8d   nordend_rfc  sign-off, part   +8.2      0         +7.7       --        --      --
+gatesim_final_9      0bc7b8d   both         bench, netlist   --        --        --         --        --      --
 ===================  ========  ===========  ===============  ========  ========  =========  ========  ======  ==========
 
 Records in this folder: *First synthesis and the sizing parameter*, *First
@@ -184,10 +189,12 @@ with the 13-cycle writeback credit loop* (``route_5``, ``route_top_39`` to
 ``top_release_3`` and ``handoff_6`` on a clean clone), and *Partition edge
 metal and the top's M3 spacing* (``metal_spacing_1``, ``drc_seed3_1``,
 ``route_top_42``, ``metal_spacing_2``, ``top_full_9``, ``bank_full_9``,
-``top_full_10``, ``flat_10`` and ``gatesim_final_8``). ``handoff_1`` to
+``top_full_10``, ``flat_10`` and ``gatesim_final_8``), and *Outputs timed
+against the port registers* (``route_top_43``, ``flat_11``,
+``metal_spacing_3``, ``top_slack_1`` and ``gatesim_final_9``). ``handoff_1`` to
 ``handoff_3`` are described in the integration notes, section Hand-off. A
 ``+0.0`` setup figure is the flow's own report, which prints met slack as zero.
-The DRC column of ``metal_spacing_1`` and ``metal_spacing_2`` counts gaps under
+The DRC column of ``metal_spacing_1`` to ``metal_spacing_3`` counts gaps under
 18 nm on M1 to M3 in the GDS. The overflow of ``route_top_1`` is that of the
 incremental route after repair; its first global route had none. A
 commit with ``+`` means the working tree on that commit, with the flow changes
