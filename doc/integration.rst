@@ -42,7 +42,9 @@ TT figures are those at the head of the hand-off constraints, the mean over all
 the top's registers of the clock, which lies within 1 ps of the port registers'
 at SS and FF. With the 5 % derates, the port registers of ``clk`` arrive at
 521.7 ps late and 453.2 ps early at SS. The sign-off command times setup against
-the late arrival and hold against the early one, and so does flat timing.
+the late arrival and hold against the early one, and so does flat timing. The
+top's timing ECO holds each output to the harder of the port registers' mean
+and the sign-off command's reference register.
 
 A few partition registers meet the top's ports directly. The nine ring output
 registers of ``u_bank7`` drive ``ring_out_valid`` and ``ring_out_data``, and
