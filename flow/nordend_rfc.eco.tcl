@@ -46,11 +46,20 @@ repair_timing -setup -setup_margin 10
 report_ports "after the setup repair"
 # An AXI input path that is only wire and port buffers gives the repair nothing to size, and while
 # such an input stands as the worst end the repair leaves the others as they are: in a trial on
-# route_top_42 the output axi_wdata[5] stayed at -0.05 ps. A second round takes the inputs out of
-# its sight; the registers that they reach are mended below.
-set_false_path -setup -from [all_inputs -no_clocks]
+# route_top_42 the output axi_wdata[5] stayed at -0.05 ps. A second round takes the inputs that
+# the first left under its margin out of its sight; the registers that they reach are mended
+# below. Only those ports are named: unsetting the exception drops every setup exception that
+# starts at the ports named, and over all inputs it took the constraints' bounds on the resets.
+set short_inputs {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 10] {
+    set port [get_full_name [get_property $path_end startpoint]]
+    if {$port ni $short_inputs} { lappend short_inputs $port }
+}
+puts "eco: [llength $short_inputs] inputs under the margin out of the second round's sight: $short_inputs"
+if {[llength $short_inputs]} { set_false_path -setup -from [get_ports $short_inputs] }
 repair_timing -setup -setup_margin 10
-unset_path_exceptions -setup -from [all_inputs -no_clocks]
+if {[llength $short_inputs]} { unset_path_exceptions -setup -from [get_ports $short_inputs] }
 report_ports "after the setup repair without the inputs"
 
 # INPUT CAPTURE SKEW
