@@ -63,7 +63,11 @@ Fix
 * With the outputs in sight, the ECO's first setup round still left them at
   -0.05 ps: an AXI input that is only wire and port buffers (``axi_rdata[146]``
   into ``capture_data[146]``, -8.0 ps) stood as the worst end, and the repair
-  stopped there. A second round takes the inputs out of its sight; it resized
+  stopped there. A second round takes the inputs out of its sight (since
+  commit ``d5fd93b`` only those under the margin, ``axi_rdata[146]`` and
+  ``axi_wready``, so that unsetting the exception keeps the constraints'
+  bounds on the resets; the flow at that commit gives a byte-identical final
+  DEF); it resized
   ``read_copy[0]`` from SDFHx2 to SDFHx4 and a buffer on its path from BUFx2 to
   BUFx3, and read the worst output at +14.7 ps. The input registers then take
   their clock delay buffers as before.

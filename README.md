@@ -88,7 +88,8 @@ reads the top's table unchanged). Both levels were laid out again:
   (record *Writeback credit loop*).
 - The top's ECO times every output against the harder of the mean clock
   arrival at the top's port registers and the sign-off command's reference
-  register, and repairs setup a second time with the inputs out of its sight
+  register, and repairs setup a second time with the inputs that stay under
+  its margin out of its sight
   (record *Outputs timed against the port registers*).
 - The top's ECO clocks a register one buffer later where an AXI input path,
   which is only wire and port buffers, still misses the 5 ps aim (record
